@@ -21,13 +21,13 @@ LAYOUT_RUN     = $(LAYPNR) -exit
 SYNTH_LIBS = $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)
 SYNTH_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) $(DESIGN) tools/synth.tcl
-	mkdir -p $(SYNTH_DIR)
-	SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT=$(SYNTH_DIR) \
-	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_THREADS=$(THREADS) \
-	  $(GATESYN) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
-	grep -h "FLOW-040\|SDC-002" $(SYNTH_DIR)/synth.log || true
-	cat $(SYNTH_DIR)/cells.rpt
+define SYNTH_COMMANDS
+SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT=$(SYNTH_DIR) \
+SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_THREADS=$(THREADS) \
+  $(GATESYN) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
+grep -h "FLOW-040\|SDC-002" $(SYNTH_DIR)/synth.log || true
+cat $(SYNTH_DIR)/cells.rpt
+endef
 
 # ============================================================================
 # Equivalence of the placed netlist with the RTL
@@ -38,7 +38,7 @@ EQCHECK_DIR    = $(realpath $(BUILD))/eqcheck
 EQCHECK_BUDGET = 900
 
 .PHONY: equiv
-equiv: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+equiv: | $(PLACE_STAMP)
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
 	$(GATESYN) ref --top $(TOP) --lib $(STDCELL_SLOW_LIB) --lib $(SRAM_SLOW_LIB) \
