@@ -55,6 +55,46 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SCAN_DIR   := $(BUILD)/scan
 XCHECK_DIR := $(BUILD)/xcheck
 
+
+# ============================================================================
+# Stages and their inputs
+# ============================================================================
+# A stage is redone when the content of its inputs changes, never for a
+# file's date: each stage leaves a stamp named by the digest of its own
+# files, its sections of the flow settings (@TITLE, @ for the opening
+# lines) and the stage before it. A stage that runs removes its own stamp
+# and every later one first.
+FLOW_STAGES := floorplan place cts grt route eco finish
+ECO_EDITS   := $(sort $(wildcard flow/eco/*.tcl))
+
+STAGE_DIGESTS := $(shell $(PYTHON) scripts/stage_digest.py flow/config.mk \
+  --stage synth     $(RTL_FILES) $(SDC_FILES) $(DESIGN) scripts/sdc_inline.py tools/synth.tcl tools/tools.mk \
+  --stage floorplan @ "@Netlist, constraints and libraries" @Floorplan "@Power grid" \
+                    flow/setup_rules.tcl flow/floorplan_size.tcl flow/floorplan.tcl flow/scan_swap.tcl \
+                    flow/make_tracks.tcl flow/fastroute.tcl flow/pdn.tcl flow/pdn_stacks.tcl flow/reserved_tracks.tcl \
+  --stage place     @Placement flow/padding.tcl flow/scan_stitch.tcl \
+  --stage cts       "@Clock tree and repair" flow/cts.tcl \
+  --stage grt       @Routing flow/global_route.tcl tools/clock_trunks.tcl \
+  --stage route \
+  --stage eco       flow/eco.tcl $(ECO_EDITS) \
+  --stage finish    @Finishing flow/final_report.tcl || echo FAILED)
+ifneq ($(words $(STAGE_DIGESTS)),8)
+  $(error the stage digests could not be computed: $(STAGE_DIGESTS))
+endif
+
+STAMPS      := $(BUILD)/stamps
+stage_stamp  = $(STAMPS)/$(1).$(patsubst $(1)=%,%,$(filter $(1)=%,$(STAGE_DIGESTS)))
+later_stamps = $(foreach stage,$(wordlist $(1),99,$(FLOW_STAGES)),$(STAMPS)/$(stage).*)
+
+SYNTH_STAMP     := $(call stage_stamp,synth)
+FLOORPLAN_STAMP := $(call stage_stamp,floorplan)
+PLACE_STAMP     := $(call stage_stamp,place)
+CTS_STAMP       := $(call stage_stamp,cts)
+GRT_STAMP       := $(call stage_stamp,grt)
+ROUTE_STAMP     := $(call stage_stamp,route)
+ECO_STAMP       := $(call stage_stamp,eco)
+FINISH_STAMP    := $(call stage_stamp,finish)
+
 include tools/tools.mk
 include tools/sim.mk
 
@@ -62,83 +102,123 @@ include tools/sim.mk
 # Synthesis
 # ============================================================================
 .PHONY: synth
-synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
+synth: | $(SYNTH_STAMP)
 
 # The flow copies the SDC into its own folders: inline the sibling files.
-$(SYNTH_SDC): $(SDC_FILES) scripts/sdc_inline.py
-	$(PYTHON) scripts/sdc_inline.py $(FLOW_SDC) $@
+$(SYNTH_STAMP):
+	rm -f $(STAMPS)/synth.* $(call later_stamps,1)
+	mkdir -p $(SYNTH_DIR) $(STAMPS)
+	$(PYTHON) scripts/sdc_inline.py $(FLOW_SDC) $(SYNTH_SDC)
+	$(SYNTH_COMMANDS)
+	touch $@
 
 # ============================================================================
 # Layout flow
 # ============================================================================
 # The flow starts from this synthesis: the netlist and SDC are handed over
-# as the flow's own synthesis results, and make is told not to rebuild
-# them. A new netlist removes the flow's first database, so that every
-# later stage is redone.
+# as the flow's own synthesis results, and each stage runs the flow's
+# unconditional steps, so that the stamps alone decide what is redone.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) \
   SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) \
   SDC_FILE=$(CURDIR)/$(SYNTH_SDC) \
   NUM_CORES=$(THREADS) \
-  $(FLOW_TOOL_VARS) \
-  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+  $(FLOW_TOOL_VARS)
 
-FLOW_HANDOFF := $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+.PHONY: floorplan place cts grt route eco layout
 
-# The flow's stages follow the dates of their databases only, so a change
-# of content in its settings or scripts empties the flow's folders, and
-# every stage is redone.
-FLOW_INPUTS := flow/config.mk $(wildcard flow/*.tcl) $(wildcard tools/*.tcl) tools/tools.mk
-FLOW_DIGEST := $(shell cat $(FLOW_INPUTS) | sha256sum | cut -c1-16)
-FLOW_STAMP  := $(FLOW_WORK)/inputs.$(FLOW_DIGEST)
+floorplan: | $(FLOORPLAN_STAMP)
+place:     | $(PLACE_STAMP)
+cts:       | $(CTS_STAMP)
+grt:       | $(GRT_STAMP)
+route:     | $(ROUTE_STAMP)
+eco:       | $(ECO_STAMP)
+layout:    | $(FINISH_STAMP)
 
-$(FLOW_STAMP):
+$(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
+	rm -f $(call later_stamps,1)
 	rm -rf $(FLOW_WORK)
-	mkdir -p $(FLOW_WORK)
+	mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(SYNTH_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
 	touch $@
 
-$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(FLOW_STAMP)
-	mkdir -p $(@D)
-	cp $< $@
-	rm -f $(FLOW_RESULTS)/1_synth.odb
-
-$(FLOW_RESULTS)/1_2_yosys.sdc: $(SYNTH_SDC) $(FLOW_STAMP)
-	mkdir -p $(@D)
-	cp $< $@
-	rm -f $(FLOW_RESULTS)/1_synth.odb
-
-.PHONY: floorplan place
-floorplan: $(FLOW_HANDOFF)
-	$(ORFS) $(FLOW_RESULTS)/2_floorplan.odb
-
 # Through global placement, with the scan chains stitched
-place: $(FLOW_HANDOFF)
-	$(ORFS) $(PLACED_ODB)
+$(PLACE_STAMP): | $(FLOORPLAN_STAMP)
+	rm -f $(call later_stamps,2)
+	$(ORFS) do-place
 	mkdir -p $(PLACED_DIR)
 	DATABASE=$(PLACED_ODB) DEF=$(PLACED_DEF) NETLIST=$(PLACED_NETLIST) \
 	  $(LAYOUT_RUN) scripts/ci_write_views.tcl 2>&1 | tee $(PLACED_DIR)/views.log
+	touch $@
+
+$(CTS_STAMP): | $(PLACE_STAMP)
+	rm -f $(call later_stamps,3)
+	$(ORFS) do-cts
+	touch $@
+
+# Detailed routing starts only from a global route without overflow.
+$(GRT_STAMP): | $(CTS_STAMP)
+	rm -f $(call later_stamps,4)
+	$(ORFS) do-5_1_grt
+	@if grep -q "$(ROUTE_OVERFLOW_MESSAGE)" $(FLOW_LOGS)/5_1_grt.log; then \
+	  echo "layout: global routing ended with overflow; detailed routing not started"; exit 1; \
+	fi
+	touch $@
+
+$(ROUTE_STAMP): | $(GRT_STAMP)
+	rm -f $(call later_stamps,5)
+	$(ORFS) do-5_2_route do-5_3_fillcell
+	touch $@
+
+# Edits in flow/eco/ apply to the routed database in name order; without
+# any, the routed database goes on as it is.
+$(ECO_STAMP): | $(ROUTE_STAMP)
+	rm -f $(call later_stamps,6)
+ifeq ($(ECO_EDITS),)
+	$(ORFS) do-5_route do-5_route.sdc
+else
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_EDITS="$(addprefix $(CURDIR)/,$(ECO_EDITS))"
+	test $(FLOW_RESULTS)/5_route.odb -nt $(FLOW_RESULTS)/5_3_fillcell.odb
+	$(ORFS) do-5_route.sdc
+endif
+	touch $@
+
+# Fill, final report, GDS and the block's own copies of its views
+$(FINISH_STAMP): | $(ECO_STAMP)
+	rm -f $(call later_stamps,7)
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	mkdir -p $(FINAL_DIR)
+	DATABASE=$(FLOW_RESULTS)/6_final.odb DEF=$(FINAL_DEF) NETLIST=$(FINAL_DIR)/$(TOP).v \
+	  $(LAYOUT_RUN) scripts/ci_write_views.tcl 2>&1 | tee $(FINAL_DIR)/views.log
+	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS)
+	cat $(FLOW_WORK)/reports/ihp-sg13g2/$(TOP)/base/6_timing.rpt
+	touch $@
 
 # ============================================================================
 # Checks of the placed design
 # ============================================================================
 # Placed timing at the slow corner, with derates and uncertainty, per mode
 .PHONY: place-timing
-place-timing: $(PLACED_DEF)
+place-timing: | $(PLACE_STAMP)
 	for mode in func shift; do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=3_timing_$$mode \
 	    TIMING_MODE=$$mode TIMING_SDC=$(CURDIR)/constraints/$(TOP)_$$mode.sdc || exit 1; \
 	done
 
 .PHONY: flow-check floorplan-check
-flow-check: $(PLACED_DEF) $(SYNTH_SDC)
+flow-check: | $(PLACE_STAMP)
 	DATABASE=$(PLACED_ODB) SDC=$(SYNTH_SDC) LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)" \
 	  $(LAYOUT_RUN) scripts/ci_placed_checks.tcl 2>&1 | tee $(PLACED_DIR)/checks.log
 	$(PYTHON) scripts/ci_flow_check.py --checks $(PLACED_DIR)/checks.log --flow-logs $(FLOW_LOGS)
 
 FLOORPLAN_CHECK := $(firstword $(wildcard scripts/check_floorplan.*))
 
-floorplan-check: $(PLACED_DEF)
+floorplan-check: | $(PLACE_STAMP)
 	test -n "$(FLOORPLAN_CHECK)" || { echo "scripts/check_floorplan.* is missing"; exit 1; }
 	if [ "$(suffix $(FLOORPLAN_CHECK))" = .py ]; then \
 	  $(PYTHON) $(FLOORPLAN_CHECK) $(PLACED_DEF) flow/config.mk; \
@@ -149,7 +229,6 @@ floorplan-check: $(PLACED_DEF)
 # ============================================================================
 # Layout after placement
 # ============================================================================
-# For the Makefile, after the "Checks of the placed design" section.
 KIT_LIB          := $(KIT)/sg13g2_stdcell/lib
 SRAM_LIB_STEM    := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
 SLOW_LIBS        := $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)
@@ -158,25 +237,12 @@ FAST_LIBS        := $(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB_STE
 RCX_RULES        := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 VIEWS_DIR        := $(BUILD)/views
 
-.PHONY: layout rules-check clock-check views layout-images
+.PHONY: rules-check clock-check views layout-images
 
-# Tree, routes, fill, final report and GDS; a database after each stage
-layout: $(FLOW_HANDOFF)
-	$(ORFS) $(FLOW_RESULTS)/5_1_grt.odb
-	@if grep -q "$(ROUTE_OVERFLOW_MESSAGE)" $(FLOW_LOGS)/5_1_grt.log; then \
-	  echo "layout: global routing ended with overflow; detailed routing not started"; exit 1; \
-	fi
-	$(ORFS) finish
-	mkdir -p $(FINAL_DIR)
-	DATABASE=$(FLOW_RESULTS)/6_final.odb DEF=$(FINAL_DEF) NETLIST=$(FINAL_DIR)/$(TOP).v \
-	  $(LAYOUT_RUN) scripts/ci_write_views.tcl 2>&1 | tee $(FINAL_DIR)/views.log
-	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS)
-	cat $(FLOW_WORK)/reports/ihp-sg13g2/$(TOP)/base/6_timing.rpt
-
-rules-check:
+rules-check: | $(FINISH_STAMP)
 	$(PYTHON) scripts/check_rules.py $(FINAL_DEF) flow/config.mk
 
-clock-check:
+clock-check: | $(FINISH_STAMP)
 	DATABASE=$(FLOW_RESULTS)/6_final.odb SDC=$(FLOW_RESULTS)/6_final.sdc RCX_RULES=$(RCX_RULES) \
 	  SLOW_LIBS="$(SLOW_LIBS)" TYP_LIBS="$(TYP_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
 	  REPORT=$(FINAL_DIR)/clocks.rpt $(LAYOUT_RUN) scripts/check_clocks.tcl
@@ -203,7 +269,7 @@ layout-images:
 # ============================================================================
 .PHONY: early bench signoff
 
-early: $(PLACED_DEF)
+early: | $(PLACE_STAMP)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS)
 
 bench:

@@ -58,6 +58,10 @@ export READ_FENCE_DENSITY     = 0.6
 export MACRO_PLACE_HALO       = $(MACRO_KEEPOUT) $(MACRO_KEEPOUT)
 export SCAN_ENABLE_PORT       = scan_en
 
+# The placer reads the routing layers too.
+export MIN_ROUTING_LAYER      = Metal2
+export MAX_ROUTING_LAYER      = Metal5
+
 export PRE_FLOORPLAN_TCL      = $(FLOW_DIR)/floorplan_size.tcl
 export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS            = $(FLOW_DIR)/make_tracks.tcl
@@ -121,15 +125,18 @@ export CLOCK_ROOT_BUFFER      = sg13g2_buf_8
 export HOLD_SLACK_MARGIN      = 0.15
 
 # ----------------------------------------------------------------------------
-# Routing and finishing
+# Routing
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
 # Diodes that the router adds must keep out of the padding too.
 export PRE_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/padding.tcl
-export MIN_ROUTING_LAYER      = Metal2
-export MAX_ROUTING_LAYER      = Metal5
 export CLOCK_TRUNK_LAYERS     = Metal4-Metal5
 # Decap cells break rule M1.b on this kit.
 export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
 export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_report.tcl
