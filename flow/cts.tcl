@@ -55,8 +55,9 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 
-# Repaired slack, for the log
+# Repaired slack and electrical limits, for the log
 estimate_parasitics -placement
 report_tns -digits 3
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
