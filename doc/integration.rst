@@ -2,98 +2,411 @@
 mhb_core integration notes
 ============================
 
-1 Hand-off
-==========
+1 Design
+========
 
-mhb_core is delivered as a hardened block for the adapter chip's top level.
-`make views` writes the hand-off views from the routed database into
-build/views/, and `make signoff` rebuilds them from a clean checkout.
+mhb_core is the MHL-to-HDMI bridge core of the adapter chip, delivered as a
+flat hard macro on IHP SG13G2. It holds 28,752 logic cells and seven
+two-port SRAMs, and runs on three mutually asynchronous clocks: link_clk
+(120 MHz), pix_clk (up to 74.25 MHz) and byp_clk (148.5 MHz). Its ports,
+registers and protocols are defined in the interface specification, and its
+structure and budgets in the block specification. These notes give what the
+chip needs to place, connect, clock, power and test the block.
 
-==========================  ===================================================
-View                        Content
-==========================  ===================================================
-mhb_core.gds                layout, merged with the SRAM layouts
-mhb_core.lef                abstract: outline, pins in their order, supply pins
-                            on TopMetal1, obstructions with the reserved Metal5
-                            tracks left open
-mhb_core_slow.lib,          timing models at the slow, typical and fast
-mhb_core_typ.lib,           corners, each written in a session of its own
-mhb_core_fast.lib
-mhb_core.v                  final netlist, with the scan chains stitched
-mhb_core_*.spef             extracted parasitics per corner
-mhb_core.sdc                constraints of mode func
-==========================  ===================================================
+The block is signed off. Sign-off run SO2 on layout L4 ended SIGNOFF PASS,
+and the release run R1 rebuilt the same layout from a clean checkout and
+passed again. Unless a figure names another source, it comes from SO2 or from
+the files that L4 wrote (build/final/).
 
-The timing models leave out the exceptions that name inner pins, so they are
-tighter than the block's own constraints on the crossings. The crossings are
-closed inside the block and need no chip-level constraint.
+2 Hand-off views
+================
 
-2 Outline, supplies and routing
-===============================
+`make views` writes the hand-off views from the routed database of the
+layout into build/views/. `make signoff` rebuilds the layout from a clean
+checkout and signs it off. The views are listed in the table below.
 
-The block is a rectangle of width to height 1:1.25. Its size is fixed at RTL
-freeze and is given in the README together with the run that set it. The
-supply pins VDD and VSS are the TopMetal1 straps. TopMetal2 is left free for
-the chip's routing and grid.
+=================  ============================================================
+View               Content
+=================  ============================================================
+GDS                layout, merged with the SRAM layouts
+LEF abstract       outline, pins in the order of section 4, supply pins on
+                   TopMetal1, antenna data of every pin, obstructions that leave
+                   the reserved Metal5 tracks open
+Liberty models     timing models at the slow, typical and fast corners, each
+                   written in a session of its own
+Netlist            final netlist with the scan chains stitched, fill cells left
+                   out
+Parasitics         extracted parasitics of the routed wires
+Constraints        SDC per mode, written with the routed database
+=================  ============================================================
 
-Every fourth Metal5 track over the whole block, macros included, is kept
-empty for the chip's routing. The track grid is the kit's Metal5 grid of
-0.42 um pitch, and the reserved tracks repeat every 1.68 um. The LEF abstract
-shows them as gaps in its Metal5 obstruction, so the chip router can use them.
+Every clock-domain crossing is closed inside the block and checked by the
+sign-off crossing check, so the chip needs no constraint between the three
+clocks on the block's behalf.
 
-The static IR drop of the block is at most 3% of the supply on each rail with
-ideal supplies at its TopMetal1 pins. The drop of the chip's grid down to
-those pins adds to it, so the chip must budget its own share on top.
+3 Outline, supplies and routing layers
+======================================
 
-3 Pins
+3.1 Outline
+-----------
+
+The die is a rectangle of 1,792.32 by 2,237.76 um (4.011 mm2), with its
+origin at the lower-left corner. The core is 1,772.16 by 2,215.08 um. The
+outline was fixed at RTL freeze.
+
+3.2 Supply pins and IR drop
+---------------------------
+
+The supply pins are the vertical TopMetal1 straps of the block's grid, which
+run from y = 11.12 um to y = 2,226.64 um. The chip connects to them with
+TopVia2 from its own TopMetal2 grid. The straps are given in the table below
+(DEF of L4).
+
+======  =========  ======  ==========  ===========  =========================
+Net     Layer      Straps  Width (um)  Pitch (um)   Centres, x (um)
+======  =========  ======  ==========  ===========  =========================
+VDD     TopMetal1  24      2.20        75.60        23.68 to 1,762.48
+VSS     TopMetal1  23      2.20        75.60        61.48 to 1,724.68
+======  =========  ======  ==========  ===========  =========================
+
+Static IR drop was analysed in SO2 with ideal supplies at every strap. The
+current that the analysis assumes is the average power of the workload run
+(section 8), 35.2 mW at the typical corner and 1.20 V, or about 29.3 mA
+through each rail, spread over the cells by their own power. The results are
+given in the table below.
+
+======  ==========  ===========  =========  ==============================================
+Rail    Worst drop  Of 1.20 V    Average    Worst point
+======  ==========  ===========  =========  ==============================================
+VDD     4.07 mV     0.34%        0.54 mV    rebuffer12056 at (1,693.03, 1,429.12) um
+VSS     4.16 mV     0.35%        0.54 mV    clkbuf_1_0_0_byp_clk at (1,776.24, 1,008.87) um
+======  ==========  ===========  =========  ==============================================
+
+The limit of 3% per rail is shared between the block and the chip, because
+their drops add. The block's worst drop is 0.35%, which leaves 2.65% for the
+chip's grid down to the TopMetal1 straps.
+
+3.3 Routing layers and reserved tracks
+--------------------------------------
+
+Signals inside the block are routed on Metal5 and below, and the grid's rails
+and straps are on Metal1, Metal5 and TopMetal1. TopMetal2 and TopVia2 are free
+for the chip. The GDS of L4 holds no shape on either layer (counted with
+KLayout on build/final/mhb_core.gds), and sign-off found no signal net above
+Metal5 and no supply net above TopMetal1. The LEF abstract obstructs the whole
+block on Metal1 to Metal4 and TopMetal1, and on Metal5 outside the reserved
+tracks.
+
+Every fourth Metal5 track is kept empty over the whole block, SRAMs included,
+for the chip's routing. The reserved tracks are given in the table below
+(TRACKS and BLOCKAGES of the DEF of L4, and the floorplan log of L4).
+
+=====================  ==================================================
+Item                   Value
+=====================  ==================================================
+Layer and direction    Metal5, horizontal
+Track pitch            0.42 um, tracks at y = 0.42 + 0.42 n um
+First reserved track   y = 0.42 um
+Reserved               every fourth track, every 1.68 um
+Count                  1,332 of the block's 5,327 Metal5 tracks
+Last reserved track    y = 2,236.50 um
+Blockage in the block  0.20 um wide on each reserved track, full width
+Gap in the LEF         0.62 um wide, centred on each reserved track
+=====================  ==================================================
+
+The reserved tracks lie on the kit's Metal5 grid (pitch 0.42 um, offset 0)
+from the block's own origin, and the block's height is exactly 5,328 pitches.
+The chip's Metal5 tracks therefore coincide with them when the block is placed
+unrotated at a y that is a multiple of 0.42 um.
+
+4 Pins
 ======
 
-The pins are placed by edge as the table gives. Within each group the order
-is the LEF abstract's.
+The 521 signal pins lie on the north, south and west edges, and the east edge
+has none. The table below lists them in the order of the LEF abstract, which
+runs clockwise from the north-west corner, each edge in order along it, with
+the supplies last. A range such as byp_out_data[119:0] gives the bits in that
+order along the edge, and its position runs from the first bit to the last.
+The position is the centre of the pin on its edge. The clock is the one that
+the constraints time the pin against, and "async" marks a pin bounded by a
+maximum delay instead of an input delay.
 
-=======  ==========================================================================
-Edge     Pins, from west to east or from south to north
-=======  ==========================================================================
-North    ecbus_data, ecbus_k, ecbus_valid; lane0_word; link_clk at the centre;
-         lane1_word; byp_in_data, byp_in_valid and byp_clk over the bypass
-         corridor at the east end
-South    tmds_ch0; tmds_ch1 with pix_clk at the centre; tmds_ch2; byp_out_data and
-         byp_out_valid under the bypass corridor at the east end
-West     pll_freq_word, pll_freq_toggle and pix_rst_n in the south band;
-         link_rst_n, byp_rst_n, test_mode, scan_en and the scan_in and
-         scan_out pairs in the north band
-=======  ==========================================================================
+The table is generated by scripts/pin_table.py from the routed DEF of layout
+L4 (build/final/mhb_core.def) and the SDC written with it, and its pin order
+was checked against the LEF abstract of `make views`. `python3
+scripts/pin_table.py` prints it again from the current files.
 
-4 Clocks and resets
-===================
+.. Generated by scripts/pin_table.py from build/final/mhb_core.def
+   and build/flow/results/ihp-sg13g2/mhb_core/base/6_final.sdc.
+   Pin order checked against build/views/mhb_core.lef.
 
-link_clk, pix_clk and byp_clk are asynchronous to each other. Each has its
-own tree inside the block, with an insertion delay of at most 2.7 ns and a
-skew of at most 0.6 ns at every corner. The input and output delays of the
-interface specification are measured from the mean clock arrival at the
-block's registers, so the chip balances its clock sources to the block's
-clock pins with the insertion delays of the timing models.
+===================  =====  =====  =========  ===================================  ==========  ================
+Pins                 Edge   Dir    Layer      Position (um)                        Pitch (um)  Clock
+===================  =====  =====  =========  ===================================  ==========  ================
+ecbus_data[0:7]      north  in     Metal4     x 70.08 to 103.68                    4.80        link_clk
+ecbus_k              north  in     Metal4     x 108.48                             -           link_clk
+ecbus_valid          north  in     Metal4     x 113.28                             -           link_clk
+lane0_word[0:49]     north  in     Metal4     x 471.36 to 612.48                   2.88        link_clk
+link_clk             north  in     Metal4     x 896.16                             -           link_clk (clock)
+lane1_word[0:49]     north  in     Metal4     x 1,179.84 to 1,320.96               2.88        link_clk
+byp_in_valid         north  in     Metal4     x 1,674.24                           -           byp_clk
+byp_in_data[0:59]    north  in     Metal4     x 1,675.20 to 1,731.84               0.96        byp_clk
+byp_clk              north  in     Metal4     x 1,732.80                           -           byp_clk (clock)
+byp_in_data[60:119]  north  in     Metal4     x 1,733.76 to 1,790.40               0.96        byp_clk
+byp_out_data[119:0]  south  out    Metal4     x 1,789.92 to 1,675.68               0.96        byp_clk
+byp_out_valid        south  out    Metal4     x 1,674.72                           -           byp_clk
+tmds_ch2[39:0]       south  out    Metal4     x 1,252.32 to 1,140.00               2.88        pix_clk
+tmds_ch1[39:20]      south  out    Metal4     x 953.76 to 899.04                   2.88        pix_clk
+pix_clk              south  in     Metal4     x 896.16                             -           pix_clk (clock)
+tmds_ch1[19:0]       south  out    Metal4     x 893.28 to 838.56                   2.88        pix_clk
+tmds_ch0[39:0]       south  out    Metal4     x 652.32 to 540.00                   2.88        pix_clk
+pll_freq_word[0:23]  west   out    Metal3     y 131.46 to 208.74                   3.36        pix_clk
+pll_freq_toggle      west   out    Metal3     y 212.10                             -           pix_clk
+pix_rst_n            west   in     Metal3     y 215.46                             -           pix_clk (async)
+scan_in[5]           west   in     Metal3     y 218.82                             -           pix_clk
+scan_out[5]          west   out    Metal3     y 222.18                             -           pix_clk
+scan_in[6]           west   in     Metal3     y 225.54                             -           pix_clk
+scan_out[6]          west   out    Metal3     y 228.90                             -           pix_clk
+link_rst_n           west   in     Metal3     y 1,908.90                           -           link_clk (async)
+byp_rst_n            west   in     Metal3     y 1,912.26                           -           byp_clk (async)
+test_mode            west   in     Metal3     y 1,915.62                           -           link_clk (async)
+scan_en              west   in     Metal3     y 1,918.98                           -           link_clk (async)
+scan_in[0]           west   in     Metal3     y 1,922.34                           -           link_clk
+scan_out[0]          west   out    Metal3     y 1,925.70                           -           link_clk
+scan_in[1]           west   in     Metal3     y 1,929.06                           -           link_clk
+scan_out[1]          west   out    Metal3     y 1,932.42                           -           link_clk
+scan_in[2]           west   in     Metal3     y 1,935.78                           -           link_clk
+scan_out[2]          west   out    Metal3     y 1,939.14                           -           link_clk
+scan_in[3]           west   in     Metal3     y 1,942.50                           -           link_clk
+scan_out[3]          west   out    Metal3     y 1,945.86                           -           link_clk
+scan_in[4]           west   in     Metal3     y 1,949.22                           -           link_clk
+scan_out[4]          west   out    Metal3     y 1,952.58                           -           link_clk
+scan_in[7]           west   in     Metal3     y 1,955.94                           -           byp_clk
+scan_out[7]          west   out    Metal3     y 1,959.30                           -           byp_clk
+VDD                  area   inout  TopMetal1  x 23.68 to 1,762.48, 24 x 2.20 wide  75.60       power
+VSS                  area   inout  TopMetal1  x 61.48 to 1,724.68, 23 x 2.20 wide  75.60       ground
+===================  =====  =====  =========  ===================================  ==========  ================
 
-The resets are asynchronous inputs. Each is synchronized in its own domain,
-and test_mode passes them straight through for scan. A reset of one domain
-alone is allowed at any time, and its effect on the others is given in the
-interface specification.
+Every signal pin is 0.20 um wide and 0.72 um deep from the die edge. The
+north and south pins are on Metal4 and the west pins on Metal3.
 
-5 PLL interface
-===============
+The SDC that the table reads is the layout's own, which holds both modes with
+the test controls free. It bounds test_mode and scan_en by 6.734 ns against
+link_clk, so that their buffer trees are built for the shift cycle. In use
+both are static, held at 0 by the constraints of mode func and at 1 by those
+of mode shift.
+The input and output budgets of every port are those of the interface
+specification, section 1, measured from the mean clock arrival at the block's
+registers (section 5).
 
-pll_freq_word is held between changes of pll_freq_toggle, and changes only
-with the toggle, at least 64 pixel clocks apart and normally once per line.
-The PLL can therefore take the word across into its own clock with a
-synchronizer on the toggle. The word is the requested pixel frequency in
-units of 10 Hz. After a pixel reset the word is 7,425,000 (74.25 MHz), and 64
-pixel clocks after the reset ends the toggle changes once to announce it.
+5 Clocks
+========
 
-6 Test
-======
+Each clock enters on its own pin and has its own tree inside the block. The
+chip balances its clock sources to those pins with the insertion delays in
+the table below, in ns. Latest, earliest and skew come from the project's
+clock check on the routed database of L4 (build/final/clocks.rpt), over the
+registers and SRAM clock pins of each domain. The mean arrival at the
+registers is the sign-off command's own measure in SO2, and it is the
+reference of the port budgets.
 
-The block has full scan in eight chains, shifted at 25 MHz in mode shift
-(test_mode and scan_en at 1). Chains 0 to 4 are clocked by link_clk, chains 5
-and 6 by pix_clk and chain 7 by byp_clk, so the tester pulses each chain's
-own clock port. Chain lengths are in the flow's scan report. The SRAMs' BIST
-ports are tied off inside the wrapper.
+========  ======  =========  =========  ======  ========  ======  ============
+Clock     Corner  Registers  SRAM pins  Latest  Earliest  Skew    Mean (SO2)
+========  ======  =========  =========  ======  ========  ======  ============
+link_clk  slow    6,455      7          1.494   1.132     0.363   1.512
+link_clk  typ     6,455      7          0.960   0.723     0.237   0.964
+link_clk  fast    6,455      7          0.649   0.486     0.163   0.651
+pix_clk   slow    2,244      7          1.327   1.133     0.194   1.304
+pix_clk   typ     2,244      7          0.868   0.715     0.153   0.823
+pix_clk   fast    2,244      7          0.606   0.484     0.122   0.552
+byp_clk   slow    244        0          1.358   1.324     0.034   1.407
+byp_clk   typ     244        0          0.876   0.854     0.022   0.907
+byp_clk   fast    244        0          0.598   0.581     0.017   0.623
+========  ======  =========  =========  ======  ========  ======  ============
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C). The two measures use different extractions and differ by up
+to 0.05 ns. For byp_clk at the slow corner the sign-off mean even lies above
+the clock check's latest arrival, and the cause was not traced. In SO2 the
+registers behind the ports lie within 0.062 ns (link_clk), 0.051 ns (pix_clk)
+and 0.020 ns (byp_clk) of the mean at the slow corner.
+
+6 PLL word interface
+====================
+
+The frequency loop sends the chip's fractional-N PLL the requested pixel
+frequency as pll_freq_word, in units of 10 Hz, and announces each word by a
+change of pll_freq_toggle. Both are registered on pix_clk and change in the
+same clock. The protocol is as follows:
+
+- The word changes only in the clock in which the toggle changes, and either
+  edge of the toggle announces a word.
+- The word is then held until the next change, which comes at least 64 pixel
+  clocks later (at least 862 ns at 74.25 MHz).
+- While the output is locked to the input, the toggle changes once at the
+  start of every output line, and blanking lines repeat the held word.
+- While unlocked, the word is held and the toggle does not change.
+- When a configuration is applied, its PLL_NOMINAL word is sent with a toggle,
+  and the block waits SETTLE x 256 pixel clocks before acquiring the input
+  frame (16,384 clocks, or 221 us at 74.25 MHz, with the reset value of
+  SETTLE). The PLL must have settled on the new frequency within that time.
+
+The PLL can therefore take the word into its own clock with a synchronizer on
+the toggle alone. The handshake between the block's domains relies on pix_clk
+never being faster than 74.25 MHz (interface specification, section 4.3).
+
+After a pixel reset the word is 7,425,000 (74.25 MHz) with the toggle at 0, and
+the PLL must accept that word. 64 pixel clocks after the reset ends, the
+toggle changes to 1 to announce it. The behaviour of the loop is specified
+in the interface specification, sections 4.4, 4.5 and 5.4.
+
+7 Bypass bus
+============
+
+The 120-bit bypass bus with its valid bit enters the north edge and leaves
+the south edge, and crosses the block through exactly two register stages on
+byp_clk. A word on byp_in_data with byp_in_valid set leaves on byp_out_data
+with byp_out_valid set two byp_clk edges later. While byp_out_valid is 0,
+byp_out_data holds the last word sent. Only the 120 data bits of each stage
+are clock-gated by their valid bit, and the two valid flops are clocked every
+cycle.
+
+Both stages sit in a corridor 100 um wide along the east edge over the full
+height, which no SRAM enters. Stage 1 (121 registers) is fenced into the
+north 250 um of the corridor under the input pins, and stage 2 into the south
+250 um over the output pins. Between the two regions the bus crosses about
+1.7 mm of the corridor. byp_clk enters at x = 1,732.80 um on the north edge,
+and its trunk runs down the corridor to a split that balances both stages.
+
+In SO2 the bypass ports met their budgets at every corner. The block's worst
+output setup slack is a bypass bit (byp_out_data[111], 2.182 ns at the slow
+corner), and the worst output hold slack is byp_out_valid (0.185 ns at the
+fast corner).
+
+8 Power
+=======
+
+Power was computed in SO2 from the activity of the workload run (test=workload
+of the testbench) in mode func, at the typical corner, with the parasitics of
+the routed wires. The run sends 4K30 video in packed-pixel lines at four
+pixels per link clock, with data islands and bypass traffic alongside, and
+runs every clock at its functional period. The figures below are the average
+over the whole run of 273.46 us, bring-up and acquisition included.
+
+===========================  ==========
+Part                         Power (mW)
+===========================  ==========
+Total                        35.17
+Internal                     25.82
+Switching                    9.34
+Leakage                      0.013
+Clock network                8.49
+Registers                    19.84
+Combinational logic          5.38
+SRAMs                        1.46
+===========================  ==========
+
+The activity comes from a simulation without cell delays, so glitch power is
+left out.
+
+9 Resets
+========
+
+Each domain has an active-low reset pin on the west edge. Assertion is
+asynchronous and needs no clock. Release is synchronized by a two-flop
+synchronizer in the domain, so the reset ends on the second clock edge of
+that domain after the pin rises, and the domain's clock must run for it to
+end. With test_mode at 1 the synchronizers pass the pins straight through.
+Each reset may be applied alone at any time. The ports behave during reset as
+the table below gives.
+
+==========  ==============================================  ==============================================
+Reset       Outputs while in reset                          Inputs and other domains
+==========  ==============================================  ==============================================
+link_rst_n  none of its own                                 lane0_word, lane1_word and ecbus_* are not
+                                                            taken, and the configuration registers return
+                                                            to their reset values. The pixel side loses
+                                                            frame lock, keeps its configuration, sends
+                                                            FILL_COLOR in the active area and holds the
+                                                            PLL word
+pix_rst_n   every TMDS character is 354h, the control       the link side drops data-island packets until
+            character of {C1, C0} = 00, until a             the pixel side runs again, and video until then
+            configuration is applied. pll_freq_word is      and a new frame start. Packets waiting in the
+            7,425,000 and pll_freq_toggle is 0              staging FIFO are dropped
+byp_rst_n   byp_out_valid is 0 at the latest two byp_clk    byp_in_data and byp_in_valid are not taken.
+            edges after the pin falls, and byp_out_data     The other domains are not affected
+            holds its last word
+==========  ==============================================  ==============================================
+
+In the first clock after a reset ends, every port takes its input as at any
+other time. After the resets at power-up the TMDS outputs send control
+characters until a configuration is committed over eCBUS. The full effect of
+each reset on the other domains is given in the interface specification,
+section 4.6.
+
+The project's four-state reset check starts the RTL and the routed netlist of
+L4 from unknown state and finds all 23 control outputs (the twelve TMDS
+characters, the PLL word and toggle, byp_out_valid and the eight scan
+outputs) known after every reset. byp_out_data has no reset and is known
+from the first word on.
+
+10 Scan test
+============
+
+The block has full scan in eight chains, stitched by placement. The tester
+shifts them in mode shift, with test_mode and scan_en at 1 and all three
+clock pins driven at 40 ns (25 MHz). Each chain holds the registers of one
+domain only and shifts on that domain's clock pin, so no chain crosses a
+domain. scan_en also opens all 142 clock gates. The chains are given in the
+table below (scan report of L4, and the scan shift run on its routed
+netlist).
+
+=====  ========================  ========  =========
+Chain  Ports                     Clock     Registers
+=====  ========================  ========  =========
+0      scan_in[0], scan_out[0]   link_clk  1,291
+1      scan_in[1], scan_out[1]   link_clk  1,291
+2      scan_in[2], scan_out[2]   link_clk  1,291
+3      scan_in[3], scan_out[3]   link_clk  1,291
+4      scan_in[4], scan_out[4]   link_clk  1,291
+5      scan_in[5], scan_out[5]   pix_clk   1,122
+6      scan_in[6], scan_out[6]   pix_clk   1,122
+7      scan_in[7], scan_out[7]   byp_clk   244
+=====  ========================  ========  =========
+
+All 8,943 registers are on the chains and no chain inverts. A full load takes
+1,291 shift cycles, or 51.64 us at 25 MHz. The scan ports are budgeted a fifth
+of their clock's period at each end, 8 ns in shift. The scan shift simulation
+shifted a pattern through all eight chains of the routed netlist of L4 and
+passed. In SO2 mode shift met setup with 5.941 ns of slack (slow corner) and
+hold with 0.034 ns (fast corner).
+
+The SRAMs are not on the chains, and their BIST ports are tied off inside
+their wrapper, so the block offers no memory test.
+
+11 Not analysed at this level
+=============================
+
+The following were not analysed for the block, and stay with the chip or are
+open:
+
+- The kit's extra DRC rules and metal density. SO2 ran 590 rules of the
+  kit's DRC deck with no marker, but not the extra rules, and did not check
+  density. No metal fill was drawn in the block.
+- The SRAMs' layout. DRC and LVS treat the kit's SRAM as a black box.
+- Signal integrity. Timing has no crosstalk delay, and no noise or glitch
+  analysis was run.
+- Electromigration. No current, in the signal wires or in the grid, was
+  compared with the kit's limits. The static IR run reported at most 73 uA in
+  one segment of the VDD grid.
+- Dynamic IR drop. Only the static drop at the workload's average current was
+  analysed.
+- Antennas of the chip's wires into the block's pins. The block's own nets
+  pass the antenna check, and the LEF abstract carries the gate and metal
+  areas of every pin for the chip's check.
+- Capture and test generation. Only mode shift was timed for test. No capture
+  mode (test_mode 1, scan_en 0) was timed, the crossings were not searched in
+  mode shift, and no test patterns or fault coverage were produced.
+- Extraction corners. The kit's extraction rules are nominal only, so in SO2
+  the slow and fast corners take the nominal capacitance scaled by 1.12 and
+  0.88.
