@@ -202,23 +202,25 @@ $(FINISH_STAMP): | $(ECO_STAMP)
 # ============================================================================
 # Checks of the placed design
 # ============================================================================
+# Checks read the built files as they stand and never start a stage, so that
+# a damaged copy of the build is checked as it is.
 # Placed timing at the slow corner, with derates and uncertainty, per mode
 .PHONY: place-timing
-place-timing: | $(PLACE_STAMP)
+place-timing:
 	for mode in func shift; do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=3_timing_$$mode \
 	    TIMING_MODE=$$mode TIMING_SDC=$(CURDIR)/constraints/$(TOP)_$$mode.sdc || exit 1; \
 	done
 
 .PHONY: flow-check floorplan-check
-flow-check: | $(PLACE_STAMP)
+flow-check:
 	DATABASE=$(PLACED_ODB) SDC=$(SYNTH_SDC) LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)" \
 	  $(LAYOUT_RUN) scripts/ci_placed_checks.tcl 2>&1 | tee $(PLACED_DIR)/checks.log
 	$(PYTHON) scripts/ci_flow_check.py --checks $(PLACED_DIR)/checks.log --flow-logs $(FLOW_LOGS)
 
 FLOORPLAN_CHECK := $(firstword $(wildcard scripts/check_floorplan.*))
 
-floorplan-check: | $(PLACE_STAMP)
+floorplan-check:
 	test -n "$(FLOORPLAN_CHECK)" || { echo "scripts/check_floorplan.* is missing"; exit 1; }
 	if [ "$(suffix $(FLOORPLAN_CHECK))" = .py ]; then \
 	  $(PYTHON) $(FLOORPLAN_CHECK) $(PLACED_DEF) flow/config.mk; \
@@ -239,10 +241,10 @@ VIEWS_DIR        := $(BUILD)/views
 
 .PHONY: rules-check clock-check views layout-images
 
-rules-check: | $(FINISH_STAMP)
+rules-check:
 	$(PYTHON) scripts/check_rules.py $(FINAL_DEF) flow/config.mk
 
-clock-check: | $(FINISH_STAMP)
+clock-check:
 	DATABASE=$(FLOW_RESULTS)/6_final.odb SDC=$(FLOW_RESULTS)/6_final.sdc RCX_RULES=$(RCX_RULES) \
 	  SLOW_LIBS="$(SLOW_LIBS)" TYP_LIBS="$(TYP_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
 	  REPORT=$(FINAL_DIR)/clocks.rpt $(LAYOUT_RUN) scripts/check_clocks.tcl
@@ -307,3 +309,8 @@ model:
 	else \
 	  echo "model: no model checks exist yet"; \
 	fi
+
+# ============================================================================
+# Planted faults
+# ============================================================================
+include make/faults.mk

@@ -154,3 +154,124 @@ reason = "configuration held in the link domain until the pixel shadow has loade
 # about 4 mm2; they are left out here as at a release. The main rules run.
 [decks]
 extra_rules = false
+
+# ============================================================================
+# Faults
+# ============================================================================
+# Each of the project's own checks is run on a copy whose source or built
+# file holds one deliberate fault. The checks are the Makefile's targets or
+# the scripts that they run.
+
+# Manufacturability rules on the routed DEF
+[[fault]]
+name    = "rules_padding"
+build   = "python3 tests/faults/damage_def.py padding build/final/mhb_core.def"
+command = "python3 scripts/check_rules.py build/final/mhb_core.def flow/config.mk"
+says    = "0.00 um apart"
+needs   = ["build/final/mhb_core.def"]
+
+[[fault]]
+name    = "rules_reserved_track"
+build   = "python3 tests/faults/damage_def.py reserved build/final/mhb_core.def"
+command = "python3 scripts/check_rules.py build/final/mhb_core.def flow/config.mk"
+says    = "of the reserved track at"
+needs   = ["build/final/mhb_core.def"]
+
+[[fault]]
+name    = "rules_rail_stack"
+build   = "python3 tests/faults/damage_def.py rail build/final/mhb_core.def"
+command = "python3 scripts/check_rules.py build/final/mhb_core.def flow/config.mk"
+says    = "has no stack to TopMetal1"
+needs   = ["build/final/mhb_core.def"]
+
+[[fault]]
+name    = "rules_trunk_layer"
+build   = "python3 tests/faults/damage_def.py trunk build/final/mhb_core.def"
+command = "python3 scripts/check_rules.py build/final/mhb_core.def flow/config.mk"
+says    = "um on Metal3"
+needs   = ["build/final/mhb_core.def"]
+
+# Clock trees on the routed database
+[[fault]]
+name    = "clock_leaf_delay"
+build   = "make -s fault-clock-leaf"
+command = "make -s clock-check"
+says    = "check_clocks: FAIL"
+needs   = ["build/flow/results/ihp-sg13g2/mhb_core/base/6_final.odb"]
+
+# Floorplan and scan targets on the placed DEF
+[[fault]]
+name    = "floorplan_macro_turned"
+build   = "python3 tests/faults/damage_def.py macro build/placed/mhb_core.def"
+command = "python3 scripts/check_floorplan.py build/placed/mhb_core.def flow/config.mk"
+says    = "u_lb_mem_1 is N, not FS"
+needs   = ["build/placed/mhb_core.def"]
+
+# Constraints of the placed design
+[[fault]]
+name    = "flow_port_misnamed"
+patch   = "tests/faults/pll_port_misnamed.patch"
+build   = "python3 scripts/sdc_inline.py constraints/mhb_core_flow.sdc build/synth/mhb_core.sdc"
+command = "make -s flow-check"
+says    = "constraint names nothing"
+needs   = ["build/flow/results/ihp-sg13g2/mhb_core/base/3_place.odb"]
+
+# Scan shift through the final netlist
+[[fault]]
+name    = "scan_chain_cut"
+build   = "python3 tests/faults/damage_netlist.py build/final/mhb_core.v"
+command = "make -s scan-shift SCAN_NETLIST=build/final/mhb_core.v"
+says    = "SCAN SHIFT MISS"
+needs   = ["build/final/mhb_core.v"]
+
+# Four-state reset of the RTL
+[[fault]]
+name    = "xcheck_toggle_reset"
+patch   = "tests/faults/toggle_without_reset.patch"
+command = "make -s xcheck"
+says    = "XCHECK MISS"
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# The abstract and the timing models are committed under views/ and held to
+# the views that make views has just built.
+[[rebuilt]]
+committed = "views/mhb_core.lef"
+built     = "build/views/mhb_core.lef"
+
+[[rebuilt]]
+committed = "views/mhb_core_*.lib"
+built     = "build/views/mhb_core_*.lib"
+
+# A timing model written without the block's parasitics
+[[fault]]
+name    = "views_model_without_spef"
+patch   = "tests/faults/views_model_without_spef.patch"
+build   = "make -s -f Makefile -f make/views.mk views-model VIEW_MODE=func VIEW_CORNER=slow"
+command = "make -s -f Makefile -f make/views.mk model-check"
+says    = "where the model and the netlist disagree"
+needs   = ["build/flow/results/ihp-sg13g2/mhb_core/base/6_final.odb",
+           "build/final/mhb_core.def",
+           "build/views/mhb_core.v",
+           "build/views/mhb_core_slow.spef",
+           "build/views/mhb_core_typ.spef",
+           "build/views/mhb_core_fast.spef",
+           "build/views/mhb_core_func_slow.lib",
+           "build/views/mhb_core_func_typ.lib",
+           "build/views/mhb_core_func_fast.lib",
+           "build/views/mhb_core_shift_slow.lib",
+           "build/views/mhb_core_shift_fast.lib",
+           "build/signoff/mhb_core/timing/func/slow_1p08V_125C/sta.tsv",
+           "build/signoff/mhb_core/timing/func/typ_1p20V_25C/sta.tsv",
+           "build/signoff/mhb_core/timing/func/fast_1p32V_m40C/sta.tsv",
+           "build/signoff/mhb_core/timing/shift/slow_1p08V_125C/sta.tsv",
+           "build/signoff/mhb_core/timing/shift/fast_1p32V_m40C/sta.tsv"]
+
+# A reserved Metal5 track covered in the abstract
+[[fault]]
+name    = "views_reserved_track_covered"
+build   = "python3 tests/faults/views_cover_reserved_track.py build/views/mhb_core.lef"
+command = "make -s -f Makefile -f make/views.mk abstract-check"
+says    = "reserved tracks not cleared"
+needs   = ["build/final/mhb_core.def"]
