@@ -237,9 +237,8 @@ SLOW_LIBS        := $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)
 TYP_LIBS         := $(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIB_STEM)_typ_1p20V_25C.lib
 FAST_LIBS        := $(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB_STEM)_fast_1p32V_m55C.lib
 RCX_RULES        := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-VIEWS_DIR        := $(BUILD)/views
 
-.PHONY: rules-check clock-check views layout-images
+.PHONY: rules-check clock-check layout-images
 
 rules-check:
 	$(PYTHON) scripts/check_rules.py $(FINAL_DEF) flow/config.mk
@@ -248,18 +247,6 @@ clock-check:
 	DATABASE=$(FLOW_RESULTS)/6_final.odb SDC=$(FLOW_RESULTS)/6_final.sdc RCX_RULES=$(RCX_RULES) \
 	  SLOW_LIBS="$(SLOW_LIBS)" TYP_LIBS="$(TYP_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
 	  REPORT=$(FINAL_DIR)/clocks.rpt $(LAYOUT_RUN) scripts/check_clocks.tcl
-
-# Hand-off views: the abstract's session writes the LEF, netlist, SPEF and
-# SDC, and each corner's timing model is written in a session of its own.
-views: $(FLOW_RESULTS)/6_final.odb
-	rm -rf $(VIEWS_DIR)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_abstract \
-	  VIEW=abstract VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR)
-	for corner in slow typ fast; do \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
-	    VIEW=timing CORNER=$$corner VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR) || exit 1; \
-	done
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/$(TOP).gds
 
 # Pictures are drawn by openroad from the final DEF
 layout-images:
@@ -277,12 +264,15 @@ early: | $(PLACE_STAMP)
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/$(TOP).bench -j $(THREADS)
 
-# Whole flow to GDS, then every check
+# Whole flow to GDS and the hand-off views, the own checks, every sign-off
+# check, and then the timing models against that run
 signoff: layout
+	$(MAKE) views
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v
 	$(MAKE) xcheck xcheck-netlist XCHECK_NETLIST=$(FINAL_DIR)/$(TOP).v
-	$(MAKE) rules-check clock-check
+	$(MAKE) rules-check clock-check abstract-check
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) model-check
 
 # ============================================================================
 # Continuous integration
@@ -313,4 +303,5 @@ model:
 # ============================================================================
 # Planted faults
 # ============================================================================
+include make/views.mk
 include make/faults.mk

@@ -244,12 +244,14 @@ built     = "build/views/mhb_core.lef"
 committed = "views/mhb_core_*.lib"
 built     = "build/views/mhb_core_*.lib"
 
-# A timing model written without the block's parasitics
+# A timing model written without the block's parasitics. The copy is made
+# while the sign-off run is writing, so the model is held to the netlist
+# alone there.
 [[fault]]
 name    = "views_model_without_spef"
 patch   = "tests/faults/views_model_without_spef.patch"
-build   = "make -s -f Makefile -f make/views.mk views-model VIEW_MODE=func VIEW_CORNER=slow"
-command = "make -s -f Makefile -f make/views.mk model-check"
+build   = "make -s views-model VIEW_MODE=func VIEW_CORNER=slow"
+command = "make -s model-check SIGNOFF_DETAIL=none"
 says    = "where the model and the netlist disagree"
 needs   = ["build/flow/results/ihp-sg13g2/mhb_core/base/6_final.odb",
            "build/final/mhb_core.def",
@@ -261,17 +263,12 @@ needs   = ["build/flow/results/ihp-sg13g2/mhb_core/base/6_final.odb",
            "build/views/mhb_core_func_typ.lib",
            "build/views/mhb_core_func_fast.lib",
            "build/views/mhb_core_shift_slow.lib",
-           "build/views/mhb_core_shift_fast.lib",
-           "build/signoff/mhb_core/timing/func/slow_1p08V_125C/sta.tsv",
-           "build/signoff/mhb_core/timing/func/typ_1p20V_25C/sta.tsv",
-           "build/signoff/mhb_core/timing/func/fast_1p32V_m40C/sta.tsv",
-           "build/signoff/mhb_core/timing/shift/slow_1p08V_125C/sta.tsv",
-           "build/signoff/mhb_core/timing/shift/fast_1p32V_m40C/sta.tsv"]
+           "build/views/mhb_core_shift_fast.lib"]
 
 # A reserved Metal5 track covered in the abstract
 [[fault]]
 name    = "views_reserved_track_covered"
 build   = "python3 tests/faults/views_cover_reserved_track.py build/views/mhb_core.lef"
-command = "make -s -f Makefile -f make/views.mk abstract-check"
+command = "make -s abstract-check"
 says    = "reserved tracks not cleared"
 needs   = ["build/final/mhb_core.def"]
