@@ -274,6 +274,25 @@ signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(MAKE) model-check
 
+# Equivalence proofs of the two mutants that no port shows; each proof is
+# expected to pass, and its counterpart with test_mode free or a broken
+# shadow register to fail.
+FORMAL_DIR := $(BUILD)/formal
+FORMAL_JOBS := m10_func:PASS m10_test:FAIL m103_shadow:PASS m103_broken_bmc:FAIL
+
+.PHONY: proofs
+proofs:
+	mkdir -p $(FORMAL_DIR)
+	status=0; \
+	for job in $(FORMAL_JOBS); do \
+	  name=$${job%:*}; expected=$${job#*:}; \
+	  (cd tests/formal && sby -f -d $(CURDIR)/$(FORMAL_DIR)/$$name $$name.sby) > $(FORMAL_DIR)/$$name.log 2>&1 || true; \
+	  result=$$(cut -d' ' -f1 $(FORMAL_DIR)/$$name/status 2>/dev/null || echo NONE); \
+	  echo "proofs: $$name $$result, expected $$expected"; \
+	  [ "$$result" = "$$expected" ] || status=1; \
+	done; \
+	exit $$status
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
