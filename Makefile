@@ -75,9 +75,9 @@ STAGE_DIGESTS := $(shell $(PYTHON) scripts/stage_digest.py flow/config.mk \
   --stage place     @Placement flow/padding.tcl flow/scan_stitch.tcl \
   --stage cts       "@Clock tree and repair" flow/cts.tcl \
   --stage grt       @Routing flow/global_route.tcl tools/clock_trunks.tcl \
-  --stage route \
+  --stage route     flow/decap.tcl \
   --stage eco       flow/eco.tcl $(ECO_EDITS) \
-  --stage finish    @Finishing flow/final_report.tcl || echo FAILED)
+  --stage finish    @Finishing flow/fill.json flow/final_report.tcl || echo FAILED)
 ifneq ($(words $(STAGE_DIGESTS)),8)
   $(error the stage digests could not be computed: $(STAGE_DIGESTS))
 endif
@@ -118,12 +118,15 @@ $(SYNTH_STAMP):
 # The flow starts from this synthesis: the netlist and SDC are handed over
 # as the flow's own synthesis results, and each stage runs the flow's
 # unconditional steps, so that the stamps alone decide what is redone.
+# The platform sets its own fill rules over the design's, so the design's
+# are given here.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) \
   SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) \
   SDC_FILE=$(CURDIR)/$(SYNTH_SDC) \
   NUM_CORES=$(THREADS) \
+  FILL_CONFIG=$(CURDIR)/flow/fill.json \
   $(FLOW_TOOL_VARS)
 
 .PHONY: floorplan place cts grt route eco layout

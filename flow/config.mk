@@ -129,14 +129,22 @@ export HOLD_SLACK_MARGIN      = 0.15
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
-# Diodes that the router adds must keep out of the padding too.
-export PRE_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/padding.tcl
+# Diodes that the router adds must keep out of the padding too, and the
+# decap cells go in before the router starts.
+export PRE_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/decap.tcl
+export DECAP_CELLS            = sg13g2_decap_8 sg13g2_decap_4
 export CLOCK_TRUNK_LAYERS     = Metal4-Metal5
-# Decap cells break rule M1.b on this kit.
+# Decap cells placed after routing break rule M1.b: the last gaps take plain fill.
 export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2
 
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
 
+# Metal fill on Metal1 to Metal4 and TopMetal1 by the kit's filler rules.
+# Metal5 keeps free bands between the reserved tracks too narrow for a
+# filler, and TopMetal2 belongs to the chip.
+# The Makefile passes FILL_CONFIG = flow/fill.json, since the platform's
+# setting would override one here.
+export USE_FILL               = 1
 export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_report.tcl
