@@ -22,23 +22,44 @@ the files that L4 wrote (build/final/).
 ================
 
 `make views` writes the hand-off views from the routed database of the
-layout into build/views/. `make signoff` rebuilds the layout from a clean
-checkout and signs it off. The views are listed in the table below.
+layout into build/views/, and `make signoff` builds them before the
+sign-off run. The abstract and the timing models are also committed under
+views/, and every whole sign-off run holds the committed files to the ones
+just built. The views are listed in the table below.
 
-=================  ============================================================
-View               Content
-=================  ============================================================
-GDS                layout, merged with the SRAM layouts
-LEF abstract       outline, pins in the order of section 4, supply pins on
-                   TopMetal1, antenna data of every pin, obstructions that leave
-                   the reserved Metal5 tracks open
-Liberty models     timing models at the slow, typical and fast corners, each
-                   written in a session of its own
-Netlist            final netlist with the scan chains stitched, fill cells left
-                   out
-Parasitics         extracted parasitics of the routed wires
-Constraints        SDC per mode, written with the routed database
-=================  ============================================================
+===============================  ==============================================
+View                             Content
+===============================  ==============================================
+mhb_core.gds                     layout with fill, merged with the SRAM layouts
+mhb_core.lef                     outline, pins in the order of section 4,
+                                 supply pins on TopMetal1, antenna data of
+                                 every pin, obstructions that leave the
+                                 reserved Metal5 tracks open
+mhb_core_func_slow.lib,          timing models of mode func (test_mode and
+mhb_core_func_typ.lib,           scan_en at 0) at the slow, typical and fast
+mhb_core_func_fast.lib           corners
+mhb_core_shift_slow.lib,         timing models of mode shift at the slow and
+mhb_core_shift_fast.lib          fast corners
+mhb_core.v                       routed netlist with the scan chains stitched,
+                                 fill cells left out
+mhb_core_slow.spef,              extracted parasitics; the slow and fast files
+mhb_core_typ.spef,               scale the capacitance by 1.12 and 0.88, as the
+mhb_core_fast.spef               sign-off extraction does
+mhb_core_MODE_CORNER.sdc         constraints of each model, self-contained,
+                                 with the port budgets as plain delays
+===============================  ==============================================
+
+Each model is written in a session of its own, with only that corner's
+libraries loaded, from constraints without driving cells. The port budgets
+of the specification count from the mean clock arrival at the block's
+registers, so the plain input and output delays of each SDC differ by corner
+(the lane inputs' maximum delay is 4.887 ns at the slow corner and 3.984 ns
+at the fast one). `make model-check` times the routed netlist with its
+parasitics under each SDC and holds it to the last sign-off run, and holds
+each model to the netlist, by port group (lane, eCBUS, bypass in, TMDS, PLL
+word, bypass out, scan), within 10 ps or 1%. A Liberty pin holds its wire as
+one lumped capacitance, so a model used with a driving cell on the clock
+ports can read up to 12 ps away from the netlist.
 
 Every clock-domain crossing is closed inside the block and checked by the
 sign-off crossing check, so the chip needs no constraint between the three

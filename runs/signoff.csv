@@ -9,7 +9,7 @@ mhb_core,exceptions,14
 mhb_core,hold_slack_ns,0.034241
 mhb_core,max_delays_ns,68.535
 mhb_core,period_ns,8.333
-mhb_core,power_mw,35.1743
+mhb_core,power_mw,35.2841
 mhb_core,setup_slack_ns,2.18248
 mhb_core,synth_cells,30230
 mhb_core,timed_endpoints,40863
