@@ -13,10 +13,12 @@ registers and protocols are defined in the interface specification, and its
 structure and budgets in the block specification. These notes give what the
 chip needs to place, connect, clock, power and test the block.
 
-The block is signed off. Sign-off run SO2 on layout L4 ended SIGNOFF PASS,
-and the release run R1 rebuilt the same layout from a clean checkout and
-passed again. Unless a figure names another source, it comes from SO2 or from
-the files that L4 wrote (build/final/).
+The block is signed off. Sign-off run SO3 on layout L5 (commit bb7fbba)
+ended SIGNOFF PASS, and all 31 checks that apply passed. L5 adds decap
+cells and metal fill (section 3.4) to layout L4, which had passed sign-off
+run SO2 and the release run R1 from a clean checkout without them. Unless a
+figure names another source, it comes from SO3 or from the files that L5
+wrote (build/final/).
 
 2 Hand-off views
 ================
@@ -41,7 +43,7 @@ mhb_core_func_fast.lib           corners
 mhb_core_shift_slow.lib,         timing models of mode shift at the slow and
 mhb_core_shift_fast.lib          fast corners
 mhb_core.v                       routed netlist with the scan chains stitched,
-                                 fill cells left out
+                                 decap and fill cells left out
 mhb_core_slow.spef,              extracted parasitics; the slow and fast files
 mhb_core_typ.spef,               scale the capacitance by 1.12 and 0.88, as the
 mhb_core_fast.spef               sign-off extraction does
@@ -57,9 +59,10 @@ registers, so the plain input and output delays of each SDC differ by corner
 at the fast one). `make model-check` times the routed netlist with its
 parasitics under each SDC and holds it to the last sign-off run, and holds
 each model to the netlist, by port group (lane, eCBUS, bypass in, TMDS, PLL
-word, bypass out, scan), within 10 ps or 1%. A Liberty pin holds its wire as
-one lumped capacitance, so a model used with a driving cell on the clock
-ports can read up to 12 ps away from the netlist.
+word, bypass out, scan), within 10 ps or 1%. On L5 it passed against SO3
+at all five modes and corners. A Liberty pin holds its wire as one lumped
+capacitance, so a model used with a driving cell on the clock ports can read
+up to 12 ps away from the netlist.
 
 Every clock-domain crossing is closed inside the block and checked by the
 sign-off crossing check, so the chip needs no constraint between the three
@@ -81,7 +84,7 @@ outline was fixed at RTL freeze.
 The supply pins are the vertical TopMetal1 straps of the block's grid, which
 run from y = 11.12 um to y = 2,226.64 um. The chip connects to them with
 TopVia2 from its own TopMetal2 grid. The straps are given in the table below
-(DEF of L4).
+(DEF of L5).
 
 ======  =========  ======  ==========  ===========  =========================
 Net     Layer      Straps  Width (um)  Pitch (um)   Centres, x (um)
@@ -90,21 +93,22 @@ VDD     TopMetal1  24      2.20        75.60        23.68 to 1,762.48
 VSS     TopMetal1  23      2.20        75.60        61.48 to 1,724.68
 ======  =========  ======  ==========  ===========  =========================
 
-Static IR drop was analysed in SO2 with ideal supplies at every strap. The
+Static IR drop was analysed in SO3 with ideal supplies at every strap. The
 current that the analysis assumes is the average power of the workload run
-(section 8), 35.2 mW at the typical corner and 1.20 V, or about 29.3 mA
-through each rail, spread over the cells by their own power. The results are
-given in the table below.
+(section 8) in the logic cells and SRAMs, 35.17 mW at the typical corner and
+1.20 V, or about 29.3 mA through each rail, spread over the cells by their
+own power. The 0.11 mW that the decap cells leak is left out of it. The
+results are given in the table below.
 
 ======  ==========  ===========  =========  ==============================================
 Rail    Worst drop  Of 1.20 V    Average    Worst point
 ======  ==========  ===========  =========  ==============================================
-VDD     4.07 mV     0.34%        0.54 mV    rebuffer12056 at (1,693.03, 1,429.12) um
-VSS     4.16 mV     0.35%        0.54 mV    clkbuf_1_0_0_byp_clk at (1,776.24, 1,008.87) um
+VDD     4.13 mV     0.34%        0.47 mV    rebuffer12006 at (1,695.43, 1,429.12) um
+VSS     3.64 mV     0.30%        0.47 mV    clkbuf_1_0_0_byp_clk at (1,776.24, 1,008.87) um
 ======  ==========  ===========  =========  ==============================================
 
 The limit of 3% per rail is shared between the block and the chip, because
-their drops add. The block's worst drop is 0.35%, which leaves 2.65% for the
+their drops add. The block's worst drop is 0.34%, which leaves 2.66% for the
 chip's grid down to the TopMetal1 straps.
 
 3.3 Routing layers and reserved tracks
@@ -112,7 +116,7 @@ chip's grid down to the TopMetal1 straps.
 
 Signals inside the block are routed on Metal5 and below, and the grid's rails
 and straps are on Metal1, Metal5 and TopMetal1. TopMetal2 and TopVia2 are free
-for the chip. The GDS of L4 holds no shape on either layer (counted with
+for the chip. The GDS of L5 holds no shape on either layer (counted with
 KLayout on build/final/mhb_core.gds), and sign-off found no signal net above
 Metal5 and no supply net above TopMetal1. The LEF abstract obstructs the whole
 block on Metal1 to Metal4 and TopMetal1, and on Metal5 outside the reserved
@@ -120,7 +124,7 @@ tracks.
 
 Every fourth Metal5 track is kept empty over the whole block, SRAMs included,
 for the chip's routing. The reserved tracks are given in the table below
-(TRACKS and BLOCKAGES of the DEF of L4, and the floorplan log of L4).
+(TRACKS and BLOCKAGES of the DEF of L5, and the floorplan log).
 
 =====================  ==================================================
 Item                   Value
@@ -140,12 +144,59 @@ from the block's own origin, and the block's height is exactly 5,328 pitches.
 The chip's Metal5 tracks therefore coincide with them when the block is placed
 unrotated at a y that is a multiple of 0.42 um.
 
+3.4 Fill and density
+--------------------
+
+Decap cells (sg13g2_decap_8 and sg13g2_decap_4) take the free row sites
+before detailed routing, so that the router sees them, and fill cells take
+the gaps too narrow for them. The finishing stage then draws metal fill on
+Metal1 to Metal4 and TopMetal1 by the kit's filler rules (flow/fill.json).
+The fillers are drawn on datatype 22 and keep 0.42 um from other shapes on
+Metal1 to Metal4 and 3 um on TopMetal1.
+
+Metal5 and TopMetal2 get no fill. On Metal5 the reserved tracks, every
+1.68 um, leave bands of only 0.64 um between their keep-outs, and the kit's
+smallest filler is 1 um wide. TopMetal2 belongs to the chip.
+
+Run D2 checked the GDS of L5 with the kit's whole DRC deck, 862 rules with
+the extra rules, and with its density rules (build/signoff/drc_fill). The
+density of each layer over the block is given in the table below
+(drc/density.log of D2).
+
+=========  ===========  =======  =============  ======
+Layer      Added by     Density  Kit limits     Result
+=========  ===========  =======  =============  ======
+Activ      decap cells  38.99%   35% to 55%     met
+GatPoly    decap cells  26.60%   at least 15%   met
+Metal1     metal fill   41.09%   35% to 60%     met
+Metal2     metal fill   36.63%   35% to 60%     met
+Metal3     metal fill   39.16%   35% to 60%     met
+Metal4     metal fill   40.92%   35% to 60%     met
+Metal5     none         8.76%    35% to 60%     below
+TopMetal1  metal fill   41.53%   25% to 70%     met
+TopMetal2  none         0.00%    25% to 70%     below
+=========  ===========  =======  =============  ======
+
+D2 found 22 markers, all from three density rules on the two layers without
+fill: the global minima of Metal5 (M5.j) and TopMetal2 (TM2.c), and the
+Metal5 minimum of 25% in any window of 800 by 800 um (M5Fil.h), missed in 20
+windows. No other rule, the extra ones and the fill's spacing rules
+included, found a marker.
+
+The chip must fill TopMetal2 over the block at the chip level, together with
+its own grid on that layer. Metal5 over the block stays below the kit's
+minimum, because the reserved tracks leave no band wide enough for a filler
+and the abstract opens only 0.62 um on each of them. The chip's density
+check will see this in the windows over the block (M5Fil.h) and in the
+chip's global Metal5 density (M5.j).
+
 4 Pins
 ======
 
 The 521 signal pins lie on the north, south and west edges, and the east edge
 has none. The table below lists them in the order of the LEF abstract, which
-runs clockwise from the north-west corner, each edge in order along it, with
+runs clockwise from the north-west corner: the north edge from west to east,
+the south edge from east to west and the west edge from south to north, with
 the supplies last. A range such as byp_out_data[119:0] gives the bits in that
 order along the edge, and its position runs from the first bit to the last.
 The position is the centre of the pin on its edge. The clock is the one that
@@ -153,7 +204,7 @@ the constraints time the pin against, and "async" marks a pin bounded by a
 maximum delay instead of an input delay.
 
 The table is generated by scripts/pin_table.py from the routed DEF of layout
-L4 (build/final/mhb_core.def) and the SDC written with it, and its pin order
+L5 (build/final/mhb_core.def) and the SDC written with it, and its pin order
 was checked against the LEF abstract of `make views`. `python3
 scripts/pin_table.py` prints it again from the current files.
 
@@ -226,31 +277,33 @@ registers (section 5).
 Each clock enters on its own pin and has its own tree inside the block. The
 chip balances its clock sources to those pins with the insertion delays in
 the table below, in ns. Latest, earliest and skew come from the project's
-clock check on the routed database of L4 (build/final/clocks.rpt), over the
+clock check on the routed database of L5 (build/final/clocks.rpt), over the
 registers and SRAM clock pins of each domain. The mean arrival at the
-registers is the sign-off command's own measure in SO2, and it is the
+registers is the sign-off command's own measure in SO3, and it is the
 reference of the port budgets.
 
 ========  ======  =========  =========  ======  ========  ======  ============
-Clock     Corner  Registers  SRAM pins  Latest  Earliest  Skew    Mean (SO2)
+Clock     Corner  Registers  SRAM pins  Latest  Earliest  Skew    Mean (SO3)
 ========  ======  =========  =========  ======  ========  ======  ============
-link_clk  slow    6,455      7          1.494   1.132     0.363   1.512
-link_clk  typ     6,455      7          0.960   0.723     0.237   0.964
-link_clk  fast    6,455      7          0.649   0.486     0.163   0.651
-pix_clk   slow    2,244      7          1.327   1.133     0.194   1.304
-pix_clk   typ     2,244      7          0.868   0.715     0.153   0.823
-pix_clk   fast    2,244      7          0.606   0.484     0.122   0.552
-byp_clk   slow    244        0          1.358   1.324     0.034   1.407
-byp_clk   typ     244        0          0.876   0.854     0.022   0.907
-byp_clk   fast    244        0          0.598   0.581     0.017   0.623
+link_clk  slow    6,455      7          1.537   1.170     0.367   1.512
+link_clk  typ     6,455      7          0.987   0.748     0.238   0.964
+link_clk  fast    6,455      7          0.665   0.498     0.167   0.651
+pix_clk   slow    2,244      7          1.358   1.159     0.200   1.304
+pix_clk   typ     2,244      7          0.890   0.730     0.160   0.823
+pix_clk   fast    2,244      7          0.622   0.493     0.129   0.552
+byp_clk   slow    244        0          1.382   1.352     0.030   1.407
+byp_clk   typ     244        0          0.892   0.873     0.019   0.907
+byp_clk   fast    244        0          0.610   0.593     0.017   0.623
 ========  ======  =========  =========  ======  ========  ======  ============
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
-(1.32 V, -40 C). The two measures use different extractions and differ by up
-to 0.05 ns. For byp_clk at the slow corner the sign-off mean even lies above
-the clock check's latest arrival, and the cause was not traced. In SO2 the
-registers behind the ports lie within 0.062 ns (link_clk), 0.051 ns (pix_clk)
-and 0.020 ns (byp_clk) of the mean at the slow corner.
+(1.32 V, -40 C). The two measures use different extractions. The clock check
+extracts the final database, which holds the fill on L5, and its arrivals
+lie 0.012 to 0.043 ns later than on L4, while the sign-off means are the same
+as in SO2. For byp_clk the sign-off mean lies above the clock check's latest
+arrival at every corner, by up to 0.025 ns, and the cause was not traced. In
+SO3 the registers behind the ports lie within 0.062 ns (link_clk), 0.051 ns
+(pix_clk) and 0.020 ns (byp_clk) of the mean at the slow corner.
 
 6 PLL word interface
 ====================
@@ -299,7 +352,7 @@ north 250 um of the corridor under the input pins, and stage 2 into the south
 1.7 mm of the corridor. byp_clk enters at x = 1,732.80 um on the north edge,
 and its trunk runs down the corridor to a split that balances both stages.
 
-In SO2 the bypass ports met their budgets at every corner. The block's worst
+In SO3 the bypass ports met their budgets at every corner. The block's worst
 output setup slack is a bypass bit (byp_out_data[111], 2.182 ns at the slow
 corner), and the worst output hold slack is byp_out_valid (0.185 ns at the
 fast corner).
@@ -307,7 +360,7 @@ fast corner).
 8 Power
 =======
 
-Power was computed in SO2 from the activity of the workload run (test=workload
+Power was computed in SO3 from the activity of the workload run (test=workload
 of the testbench) in mode func, at the typical corner, with the parasitics of
 the routed wires. The run sends 4K30 video in packed-pixel lines at four
 pixels per link clock, with data islands and bypass traffic alongside, and
@@ -317,18 +370,19 @@ over the whole run of 273.46 us, bring-up and acquisition included.
 ===========================  ==========
 Part                         Power (mW)
 ===========================  ==========
-Total                        35.17
+Total                        35.28
 Internal                     25.82
 Switching                    9.34
-Leakage                      0.013
+Leakage                      0.123
 Clock network                8.49
 Registers                    19.84
-Combinational logic          5.38
+Combinational logic          5.49
 SRAMs                        1.46
 ===========================  ==========
 
-The activity comes from a simulation without cell delays, so glitch power is
-left out.
+The decap cells of L5 leak 0.11 mW, which the leakage and combinational
+logic rows include. The activity comes from a simulation without cell
+delays, so glitch power is left out.
 
 9 Resets
 ========
@@ -366,7 +420,7 @@ each reset on the other domains is given in the interface specification,
 section 4.6.
 
 The project's four-state reset check starts the RTL and the routed netlist of
-L4 from unknown state and finds all 23 control outputs (the twelve TMDS
+L5 from unknown state and finds all 23 control outputs (the twelve TMDS
 characters, the PLL word and toggle, byp_out_valid and the eight scan
 outputs) known after every reset. byp_out_data has no reset and is known
 from the first word on.
@@ -379,7 +433,7 @@ shifts them in mode shift, with test_mode and scan_en at 1 and all three
 clock pins driven at 40 ns (25 MHz). Each chain holds the registers of one
 domain only and shifts on that domain's clock pin, so no chain crosses a
 domain. scan_en also opens all 142 clock gates. The chains are given in the
-table below (scan report of L4, and the scan shift run on its routed
+table below (scan report of L5, and the scan shift run on its routed
 netlist).
 
 =====  ========================  ========  =========
@@ -398,8 +452,8 @@ Chain  Ports                     Clock     Registers
 All 8,943 registers are on the chains and no chain inverts. A full load takes
 1,291 shift cycles, or 51.64 us at 25 MHz. The scan ports are budgeted a fifth
 of their clock's period at each end, 8 ns in shift. The scan shift simulation
-shifted a pattern through all eight chains of the routed netlist of L4 and
-passed. In SO2 mode shift met setup with 5.941 ns of slack (slow corner) and
+shifted a pattern through all eight chains of the routed netlist of L5 and
+passed. In SO3 mode shift met setup with 5.941 ns of slack (slow corner) and
 hold with 0.034 ns (fast corner).
 
 The SRAMs are not on the chains, and their BIST ports are tied off inside
@@ -411,15 +465,21 @@ their wrapper, so the block offers no memory test.
 The following were not analysed for the block, and stay with the chip or are
 open:
 
-- The kit's extra DRC rules and metal density. SO2 ran 590 rules of the
-  kit's DRC deck with no marker, but not the extra rules, and did not check
-  density. No metal fill was drawn in the block.
+- The kit's extra DRC rules and density in sign-off. SO3 ran 590 rules of
+  the kit's DRC deck with no marker, but not the extra rules, and did not
+  check density. Both were run once on L5, in run D2, but they are not part
+  of `make signoff`. D2 found no marker but those of Metal5 and TopMetal2
+  density (section 3.4, and the run record runs/closure.rst).
+- Fill in the timing. SO3 gave the same slacks and clock arrivals as SO2 on
+  L4 without fill, so its extraction does not see the metal fill. The
+  coupling of the fill to the signal wires is therefore not in the timing,
+  the power or the models.
 - The SRAMs' layout. DRC and LVS treat the kit's SRAM as a black box.
 - Signal integrity. Timing has no crosstalk delay, and no noise or glitch
   analysis was run.
 - Electromigration. No current, in the signal wires or in the grid, was
-  compared with the kit's limits. The static IR run reported at most 73 uA in
-  one segment of the VDD grid.
+  compared with the kit's limits. The static IR run of SO3 reported at most
+  82 uA in one segment of either grid.
 - Dynamic IR drop. Only the static drop at the workload's average current was
   analysed.
 - Antennas of the chip's wires into the block's pins. The block's own nets
@@ -428,6 +488,6 @@ open:
 - Capture and test generation. Only mode shift was timed for test. No capture
   mode (test_mode 1, scan_en 0) was timed, the crossings were not searched in
   mode shift, and no test patterns or fault coverage were produced.
-- Extraction corners. The kit's extraction rules are nominal only, so in SO2
+- Extraction corners. The kit's extraction rules are nominal only, so in SO3
   the slow and fast corners take the nominal capacitance scaled by 1.12 and
   0.88.

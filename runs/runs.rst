@@ -25,12 +25,20 @@ S4        4e80886  synthesis        -                      -    -       -       
 L4        4e80886  GDS              2.399 / 3.025 / 2.123  0    0.052   0         0     886,302   final_pass.rst
 SO2       db93aeb  sign-off on L4   see final_pass.rst                                              final_pass.rst
 R1        d0e1d1b  make signoff     2.399 / 3.025 / 2.123  0    0.052   0         0     886,302   final_pass.rst
+B1        c2a388a  GDS              2.399 / 3.025 / 2.123  0    0.052   0         0     886,302   stage_restart.rst
+B2        5704a1d  GDS              2.399 / 3.025 / 2.123  0    0.052   0         0     886,302   stage_restart.rst
+L5        bb7fbba  GDS              2.377 / 2.917 / 2.083  0    0.103   0         0     886,302   closure.rst
+SO3       ed10493  sign-off on L5   see closure.rst                                                 closure.rst
 ========  =======  ===============  =====================  ===  ======  ========  ====  ========  =========================
 
 S1 and S2 ran on the link layer while it was still being written (the working
 tree of the commit given), and P1 and L1 on that same netlist. T1 and T2
 were clock-tree trials on L2's netlist with settings given on the command
 line; T1's settings were then committed and L3 repeated it exactly. The
-figures that the README quotes come from S4, L4 and the sign-off run SO2 on
-L4. Synthesis areas are the netlist's logic cells; layout areas are the
+figures that the README quoted until L5 came from S4, L4 and SO2. B1 and B2
+rebuilt L4's DEF exactly from empty build folders, with the flow redone by
+stage. L5 adds decap cells before detailed routing and metal fill. The
+density and extra-rule runs D1 and D2 and the testbench run mutA are in
+closure.rst. The README now quotes S4, L5 and the sign-off run SO3 on L5.
+Synthesis areas are the netlist's logic cells; layout areas are the
 placed standard cells after the tree and repair, fill aside.

@@ -150,8 +150,9 @@ reason = "configuration held in the link domain until the pixel shadow has loade
 # ============================================================================
 # Decks
 # ============================================================================
-# The kit's extra rules run on one core and take over an hour on a die of
-# about 4 mm2; they are left out here as at a release. The main rules run.
+# The kit's extra rules ran clean once on the filled layout, in six tiles of
+# one thread that took up to 67 minutes each, longer than the rest of a
+# whole run. They are left out here, as at a release; the main rules run.
 [decks]
 extra_rules = false
 
