@@ -189,7 +189,7 @@ proc write_parasitics { } {
 # ----------------------------------------------------------------------------
 
 # The mode's own SDC counts the port budgets from a register's clock pin
-# through the sign-off command's helper. The hand-off SDC gives the same
+# through the sign-off command's budget procedures. The hand-off SDC gives the same
 # budgets as plain numbers: the budget plus the clock's late arrival at that
 # register for -max, or its early arrival for -min, which is how sign-off
 # times a reference pin. The numbers hold only at the corner they were
