@@ -1,5 +1,5 @@
 // ============================================================================
-// mhb_tmds_enc.sv : four-character TMDS, TERC4 and guard-band encoder
+// mhb_tmds_enc_m10.sv : TMDS encoder without the disparity reset (mutant 10)
 // ============================================================================
 
 module mhb_tmds_enc_m10 #(

@@ -1,4 +1,7 @@
-// Miter of the TMDS encoder and its mutant 10 behind one reset synchronizer.
+// ============================================================================
+// proof_m10.sv : miter of the TMDS encoder and its mutant 10
+// ============================================================================
+
 module proof_m10 #(
   parameter bit ALLOW_TEST_MODE = 1'b0
 ) (

@@ -1,3 +1,7 @@
+// ============================================================================
+// proof_m103.sv : shadow-register proof of mutant 103
+// ============================================================================
+
 // Mutant 103 as a shadow register: framed_tail_write without its reset,
 // loaded from the same tail_write at every clock edge. The mutant changes
 // nothing while the tail enables it gives equal those of the design.

@@ -1,3 +1,7 @@
+// ============================================================================
+// proof_m103_broken.sv : failing copy of the mutant 103 proof
+// ============================================================================
+
 // Deliberate test bug: the shadow register of proof_m103.sv loads the
 // inverted tail_write, so this proof must fail. It shows that the proof of
 // mutant 103 can fail at all.
