@@ -18,7 +18,7 @@ result in the last whole sign-off run. Bench runs are named by their plusargs
 ==============================
 
 The findings are listed in the table below, with what covers each and its
-result in sign-off run SO3 on layout L5.
+result in the release run R2 (release 1.0, layout L5).
 
 ====  ====================================================  ========  ====================================================  ==============================  ===========
 No.   Failing case                                          Severity  Fix                                                   Covered by                      Result
@@ -74,8 +74,8 @@ by test=config).
 
 The second read worked six cases through the plan. Each held for the plan as
 it then stood, and each fix below is in the interface specification. The
-table gives what covers each case and its result in sign-off run SO3 on
-layout L5.
+table gives what covers each case and its result in the release run R2
+(release 1.0, layout L5).
 
 ====  ====================================================  ========  ====================================================  ==============================  ===========
 No.   Failing case                                          Severity  Fix                                                   Covered by                      Result
@@ -99,31 +99,31 @@ S6    a pixel reset with the toggle already at 0 gives the  high      64 pixel c
                                                                       are at least 64 clocks apart
 ====  ====================================================  ========  ====================================================  ==============================  ===========
 
-4 Results in the sign-off run
-=============================
+4 Results in the release run
+============================
 
-A bench run passed in SO3 when it passed on the RTL (the sign-off bench
-check) and on both the synthesized and the routed netlist, each from four
-start states (the gate-level check). The assertion in mhb_link_rx, that at
+R2 rebuilt layout L5 from a clean checkout of release 1.0 and repeated the
+whole sign-off twice, the second time as a release run, with the same
+results as the sign-off run SO3 on L5. A bench run passed in R2 when it
+passed on the RTL (the sign-off bench check) and on both the synthesized
+and the routed netlist, each from four start states (the gate-level check). The assertion in mhb_link_rx, that at
 most four pixels complete in one link clock, is evaluated in every bench run
 on the RTL, and a failing assertion stops the run. The workload measured
 1,000 line-buffer words in 1,000 link clocks against the required 1,000.
 
-The layout checks of R9 and R10 ran on L5. The project's rule check on the
+The layout checks of R9 and R10 ran on R2's layout, which equals L5. The project's rule check on the
 routed DEF missed none of its four rules, with all 764 Metal1 rails reaching
 TopMetal1 and all 1,332 reserved Metal5 tracks empty, and the metal fill
-leaves Metal5 untouched. SO3's grid check found every supply shape
+leaves Metal5 untouched. R2's grid check found every supply shape
 connected, and its LVS found no open and no short. The floorplan check on
 the placed DEF, from which L5 was routed, found both bypass stages fenced
-into the 250 um ends of the corridor. In SO3 the bypass ports met their
+into the 250 um ends of the corridor. In R2 the bypass ports met their
 budgets at every corner, and the worst of them is byp_out_data[111] with
 2.182 ns of output setup slack at the slow corner.
 
 R11 is covered by no check. The first synthesis record in runs/ gives the
 recalibrated estimates and the planned size corrected to 29,000 logic cells,
-and SO3 counted 28,752 logic cells.
+and R2 counted 28,752 logic cells.
 
-L5 adds decap cells and metal fill to layout L4. On L4 the release run R1
-had repeated the whole sign-off from a clean checkout of the frozen commit,
-and its bench, gate-level, grid, LVS, timing and rule checks passed as in
-sign-off run SO2.
+L5 adds decap cells and metal fill to layout L4, on which the results were
+the same in the sign-off run SO2 and the clean-checkout run R1.

@@ -13,12 +13,14 @@ registers and protocols are defined in the interface specification, and its
 structure and budgets in the block specification. These notes give what the
 chip needs to place, connect, clock, power and test the block.
 
-The block is signed off. Sign-off run SO3 on layout L5 (commit bb7fbba)
-ended SIGNOFF PASS, and all 31 checks that apply passed. L5 adds decap
-cells and metal fill (section 3.4) to layout L4, which had passed sign-off
-run SO2 and the release run R1 from a clean checkout without them. Unless a
-figure names another source, it comes from SO3 or from the files that L5
-wrote (build/final/).
+These notes describe release 1.0 (commit 72e8a31). Its release run R2
+rebuilt layout L5 from a clean checkout, byte for byte in the routed DEF,
+and ended SIGNOFF PASS in both its whole sign-off run and its release run of
+the sign-off command, with every figure equal to those of the sign-off run
+SO3 on L5. L5 adds decap cells and metal fill (section 3.4) to layout L4,
+which had passed sign-off run SO2 and run R1 from a clean checkout without
+them. Unless a figure names another source, it comes from SO3, and R2
+repeated it, or from the files that L5 wrote (build/final/).
 
 2 Hand-off views
 ================

@@ -29,6 +29,7 @@ B1        c2a388a  GDS              2.399 / 3.025 / 2.123  0    0.052   0       
 B2        5704a1d  GDS              2.399 / 3.025 / 2.123  0    0.052   0         0     886,302   stage_restart.rst
 L5        bb7fbba  GDS              2.377 / 2.917 / 2.083  0    0.103   0         0     886,302   closure.rst
 SO3       ed10493  sign-off on L5   see closure.rst                                                 closure.rst
+R2        72e8a31  release 1.0      2.377 / 2.917 / 2.083  0    0.103   0         0     886,302   release_1_0.rst
 ========  =======  ===============  =====================  ===  ======  ========  ====  ========  =========================
 
 S1 and S2 ran on the link layer while it was still being written (the working
@@ -39,6 +40,8 @@ figures that the README quoted until L5 came from S4, L4 and SO2. B1 and B2
 rebuilt L4's DEF exactly from empty build folders, with the flow redone by
 stage. L5 adds decap cells before detailed routing and metal fill. The
 density and extra-rule runs D1 and D2 and the testbench run mutA are in
-closure.rst. The README now quotes S4, L5 and the sign-off run SO3 on L5.
+closure.rst. R2 is the release run of release 1.0: make signoff, make views
+and a release run of the sign-off command from a clean checkout, with L5's
+DEF exactly. The README quotes R2.
 Synthesis areas are the netlist's logic cells; layout areas are the
 placed standard cells after the tree and repair, fill aside.
