@@ -277,6 +277,16 @@ signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(MAKE) model-check
 
+# Workload power by unit, domain and kind, from a whole sign-off run and the
+# layout it read
+POWER_RUN   ?= $(BUILD)/signoff/$(TOP)
+POWER_LABEL ?= $(error give POWER_LABEL, the run's name in runs/runs.rst)
+
+.PHONY: power-breakdown
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py --run $(POWER_RUN) --netlist $(FINAL_DIR)/$(TOP).v \
+	  --def $(FINAL_DEF) --liberty $(TYP_LIBS) --record runs/power_breakdown.rst --label "$(POWER_LABEL)"
+
 # Equivalence proofs of the two mutants that no port shows; each proof is
 # expected to pass, and its counterpart with test_mode free or a broken
 # shadow register to fail.
