@@ -81,6 +81,12 @@ export POST_PDN_TCL           = $(FLOW_DIR)/pdn_stacks.tcl
 # Chains are stitched by script after placement, not by the flow's own scan
 # insertion, so timing-driven placement stays on.
 export GPL_TIMING_DRIVEN                  = 1
+# Timing-driven placement times a placement still spread, before the chains
+# are stitched, and kept its repairs from the iteration at an overflow of
+# 0.18: 5,200 rebuffer cells on paths that met setup by 2 ns at sign-off. Its
+# repairs are not kept; repair after placement and after the tree works on
+# the finished placement.
+export GPL_KEEP_OVERFLOW                  = 0
 # Padding goes by master in padding.tcl, never to every cell.
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
@@ -117,8 +123,14 @@ export CTS_SDC_FILE           = $(SDC_FILE)
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 800
 export CTS_MAX_SKEW           = 0.3
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) $(CTS_TOOL_ARGS)
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) -sink_clustering_buffer $(CTS_LEAF_BUFFER) $(CTS_TOOL_ARGS)
 export CLOCK_ROOT_BUFFER      = sg13g2_buf_8
+
+# Sized by load alone, the leaf buffers were buf_4 and buf_8, whose internal
+# power was half of the clock network's at the workload. buf_2 leaves drive
+# smaller clusters under more leaves, for 2.0 mW less, with link_clk at
+# 1.59 ns of insertion and 0.43 ns of skew at the slow corner (run P2).
+export CTS_LEAF_BUFFER        = sg13g2_buf_2
 
 # The SRAM inputs need up to 1.03 ns of hold at the slow corner, and the
 # extracted wires take up to 0.11 ns of what the repair leaves.
