@@ -87,23 +87,25 @@ module mhb_core (
   logic        lane1_aligned;
 
   mhb_lane_rx u_lane_rx0 (
-    .clk        (link_clk),
-    .rst_n      (link_reset_n),
-    .lane_word  (lane0_word),
-    .char_data  (lane0_data),
-    .char_k     (lane0_k),
-    .char_error (lane0_error),
-    .aligned    (lane0_aligned)
+    .clk         (link_clk),
+    .rst_n       (link_reset_n),
+    .scan_enable (scan_en),
+    .lane_word   (lane0_word),
+    .char_data   (lane0_data),
+    .char_k      (lane0_k),
+    .char_error  (lane0_error),
+    .aligned     (lane0_aligned)
   );
 
   mhb_lane_rx u_lane_rx1 (
-    .clk        (link_clk),
-    .rst_n      (link_reset_n),
-    .lane_word  (lane1_word),
-    .char_data  (lane1_data),
-    .char_k     (lane1_k),
-    .char_error (lane1_error),
-    .aligned    (lane1_aligned)
+    .clk         (link_clk),
+    .rst_n       (link_reset_n),
+    .scan_enable (scan_en),
+    .lane_word   (lane1_word),
+    .char_data   (lane1_data),
+    .char_k      (lane1_k),
+    .char_error  (lane1_error),
+    .aligned     (lane1_aligned)
   );
 
   logic [79:0] link_data;

@@ -33,6 +33,9 @@ module mhb_deskew #(
   localparam logic [AGE_BITS-1:0]     AGE_LAST   = AGE_BITS'(DEPTH - 2);
   localparam logic [POINTER_BITS-1:0] ENTRY_LAST = POINTER_BITS'(DEPTH - 1);
 
+  // five COM characters, as an aligned lane sends them through blanking
+  localparam logic [49:0] IDLE_WORD = {5{1'b0, 1'b1, K_COM}};
+
   typedef logic [POINTER_BITS-1:0] entry_t;
 
   function automatic entry_t next_entry(input entry_t entry);
@@ -94,10 +97,14 @@ module mhb_deskew #(
   logic [49:0] lane0_chars;
   logic [49:0] lane1_chars;
   logic        both_aligned;
+  logic        lane0_idle;
+  logic        lane1_idle;
 
   assign lane0_chars  = pack_lane(lane0_data, lane0_k, lane0_error);
   assign lane1_chars  = pack_lane(lane1_data, lane1_k, lane1_error);
   assign both_aligned = lane0_aligned && lane1_aligned;
+  assign lane0_idle   = (lane0_chars == IDLE_WORD);
+  assign lane1_idle   = (lane1_chars == IDLE_WORD);
 
   // ==========================================================================
   // Word buffer
@@ -108,6 +115,8 @@ module mhb_deskew #(
   entry_t      write_before;
   logic [49:0] buffer0 [ENTRIES];
   logic [49:0] buffer1 [ENTRIES];
+  logic        buffer0_idle [ENTRIES];
+  logic        buffer1_idle [ENTRIES];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -131,19 +140,37 @@ module mhb_deskew #(
 
     logic [49:0] stored0;
     logic [49:0] stored1;
+    logic        stored0_idle;
+    logic        stored1_idle;
 
     always_ff @(posedge entry_clk) begin
       stored0 <= lane0_chars;
       stored1 <= lane1_chars;
     end
 
+    // Reset clears the idle flags, so that an entry not yet written since
+    // power-up never stops the clock of a read register.
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored0_idle <= 1'b0;
+        stored1_idle <= 1'b0;
+      end else begin
+        stored0_idle <= lane0_idle;
+        stored1_idle <= lane1_idle;
+      end
+    end
+
     assign buffer0[e] = stored0;
     assign buffer1[e] = stored1;
+    assign buffer0_idle[e] = stored0_idle;
+    assign buffer1_idle[e] = stored1_idle;
   end
 
   for (genvar e = DEPTH; e < ENTRIES; e++) begin : g_spare
     assign buffer0[e] = '0;
     assign buffer1[e] = '0;
+    assign buffer0_idle[e] = 1'b0;
+    assign buffer1_idle[e] = 1'b0;
   end
 
   // ==========================================================================
@@ -253,7 +280,27 @@ module mhb_deskew #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // pending markers
+  // The age is read only while its marker is pending, and a marker becomes
+  // pending only in a clock that finds it, which also restarts the age.
+  logic pending0_clk;
+  logic pending1_clk;
+
+  mhb_clock_gate u_pending0_gate (
+    .clk         (clk),
+    .enable      (found0 || pending0),
+    .scan_enable (scan_enable),
+    .gated_clk   (pending0_clk)
+  );
+
+  mhb_clock_gate u_pending1_gate (
+    .clk         (clk),
+    .enable      (found1 || pending1),
+    .scan_enable (scan_enable),
+    .gated_clk   (pending1_clk)
+  );
+
+  always_ff @(posedge pending0_clk) begin
     if (found0) begin
       pending0_age    <= AGE_BITS'(1);
       pending0_slot   <= position0;
@@ -262,6 +309,9 @@ module mhb_deskew #(
     end else begin
       pending0_age    <= pending0_age + 1'b1;
     end
+  end
+
+  always_ff @(posedge pending1_clk) begin
     if (found1) begin
       pending1_age    <= AGE_BITS'(1);
       pending1_slot   <= position1;
@@ -329,10 +379,76 @@ module mhb_deskew #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // idle flags of the read registers
+  // Each flag is set while its register holds COM characters only. A
+  // register holding them keeps its clock stopped while COM characters
+  // arrive, so it reads the same in every clock as if it had loaded them.
+  logic current0_idle;
+  logic current1_idle;
+  logic previous0_idle;
+  logic previous1_idle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current0_idle  <= 1'b0;
+      current1_idle  <= 1'b0;
+      previous0_idle <= 1'b0;
+      previous1_idle <= 1'b0;
+    end else begin
+      current0_idle  <= buffer0_idle[read0];
+      current1_idle  <= buffer1_idle[read1];
+      previous0_idle <= current0_idle;
+      previous1_idle <= current1_idle;
+    end
+  end
+
+  // read registers
+  logic current0_clk;
+  logic current1_clk;
+  logic previous0_clk;
+  logic previous1_clk;
+
+  mhb_clock_gate u_current0_gate (
+    .clk         (clk),
+    .enable      (!(buffer0_idle[read0] && current0_idle)),
+    .scan_enable (scan_enable),
+    .gated_clk   (current0_clk)
+  );
+
+  mhb_clock_gate u_current1_gate (
+    .clk         (clk),
+    .enable      (!(buffer1_idle[read1] && current1_idle)),
+    .scan_enable (scan_enable),
+    .gated_clk   (current1_clk)
+  );
+
+  mhb_clock_gate u_previous0_gate (
+    .clk         (clk),
+    .enable      (!(current0_idle && previous0_idle)),
+    .scan_enable (scan_enable),
+    .gated_clk   (previous0_clk)
+  );
+
+  mhb_clock_gate u_previous1_gate (
+    .clk         (clk),
+    .enable      (!(current1_idle && previous1_idle)),
+    .scan_enable (scan_enable),
+    .gated_clk   (previous1_clk)
+  );
+
+  always_ff @(posedge current0_clk) begin
     current0  <= buffer0[read0];
+  end
+
+  always_ff @(posedge current1_clk) begin
     current1  <= buffer1[read1];
+  end
+
+  always_ff @(posedge previous0_clk) begin
     previous0 <= current0[49:10];
+  end
+
+  always_ff @(posedge previous1_clk) begin
     previous1 <= current1[49:10];
   end
 
@@ -364,7 +480,31 @@ module mhb_deskew #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // link data
+  // With every read register idle, the realigned words are COM characters
+  // at any shift.
+  logic read_idle;
+  logic link_idle;
+  logic link_clk;
+
+  assign read_idle = current0_idle && previous0_idle && current1_idle && previous1_idle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_idle <= 1'b0;
+    end else begin
+      link_idle <= read_idle;
+    end
+  end
+
+  mhb_clock_gate u_link_gate (
+    .clk         (clk),
+    .enable      (!(read_idle && link_idle)),
+    .scan_enable (scan_enable),
+    .gated_clk   (link_clk)
+  );
+
+  always_ff @(posedge link_clk) begin
     for (int s = 0; s < 5; s++) begin
       link_data[16*s +: 8]     <= out0[10*s +: 8];
       link_data[16*s + 8 +: 8] <= out1[10*s +: 8];

@@ -5,6 +5,7 @@
 module mhb_lane_rx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
   input  logic [49:0] lane_word,
   output logic [39:0] char_data,
   output logic [4:0]  char_k,
@@ -244,17 +245,43 @@ module mhb_lane_rx (
     end
   end
 
-  logic [49:0] comma_hit_q;
+  // slot summaries for stage 3
+  // The comma positions are reduced here to what stage 3 reads, to avoid
+  // clocking 50 register bits that hold through every idle word.
+  logic [9:0]  after_last;
+  logic [4:0]  same_slot_next;
+  logic [4:0]  foreign_slot_next;
+  logic [4:0]  late_foreign_slot_next;
+
+  always_comb begin
+    for (int o = 0; o < 10; o++) begin
+      after_last[o] = |(last_offset & ((10'd1 << o) - 10'd1));
+    end
+
+    for (int i = 0; i < 5; i++) begin
+      same_slot_next[i]         = |(comma_hit[10*i +: 10] & last_offset);
+      foreign_slot_next[i]      = |(comma_hit[10*i +: 10] & ~last_offset);
+      late_foreign_slot_next[i] = |(comma_hit[10*i +: 10] & after_last);
+    end
+  end
+
   logic [9:0]  last_offset_q;
+  logic [4:0]  same_slot;
+  logic [4:0]  foreign_slot;
+  logic [4:0]  late_foreign_slot;
   logic [58:0] window_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      comma_hit_q   <= '0;
-      last_offset_q <= '0;
+      last_offset_q     <= '0;
+      same_slot         <= '0;
+      foreign_slot      <= '0;
+      late_foreign_slot <= '0;
     end else begin
-      comma_hit_q   <= comma_hit;
-      last_offset_q <= last_offset;
+      last_offset_q     <= last_offset;
+      same_slot         <= same_slot_next;
+      foreign_slot      <= foreign_slot_next;
+      late_foreign_slot <= late_foreign_slot_next;
     end
   end
 
@@ -272,10 +299,6 @@ module mhb_lane_rx (
   logic [3:0]  offset;
   logic [3:0]  last_number;
   logic        comma_found;
-  logic [9:0]  after_last;
-  logic [4:0]  same_slot;
-  logic [4:0]  foreign_slot;
-  logic [4:0]  late_foreign_slot;
   logic [4:0]  final_run;
   logic        final_twice;
   logic        uniform;
@@ -291,15 +314,6 @@ module mhb_lane_rx (
     end
     comma_found = |last_offset_q;
 
-    for (int o = 0; o < 10; o++) begin
-      after_last[o] = |(last_offset_q & ((10'd1 << o) - 10'd1));
-    end
-
-    for (int i = 0; i < 5; i++) begin
-      same_slot[i]         = |(comma_hit_q[10*i +: 10] & last_offset_q);
-      foreign_slot[i]      = |(comma_hit_q[10*i +: 10] & ~last_offset_q);
-      late_foreign_slot[i] = |(comma_hit_q[10*i +: 10] & after_last);
-    end
     for (int i = 0; i < 5; i++) begin
       final_run[i] = same_slot[i] && !late_foreign_slot[i] && !(|(foreign_slot & (5'h1E << i)));
     end
@@ -321,19 +335,24 @@ module mhb_lane_rx (
   logic        restart_s4;
   logic        extend_s4;
   logic        twice_s4;
+  logic        idle_s4;
   logic [49:0] shifted_q;
 
+  // The shift comes from the last comma, so a comma at that offset in every
+  // slot means that the shifted word holds five COM characters.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       offset     <= '0;
       restart_s4 <= 1'b0;
       extend_s4  <= 1'b0;
       twice_s4   <= 1'b0;
+      idle_s4    <= 1'b0;
     end else begin
       offset     <= offset_next;
       restart_s4 <= restart;
       extend_s4  <= extend;
       twice_s4   <= final_twice;
+      idle_s4    <= &same_slot;
     end
   end
 
@@ -347,6 +366,13 @@ module mhb_lane_rx (
   decoded_t decoded [5];
   decoded_t decoded_q [5];
 
+  logic [7:0] value_q           [5];
+  logic       k_q               [5];
+  logic       sets_disparity_q  [5];
+  logic       bad_minus_q       [5];
+  logic       bad_plus_q        [5];
+  logic       disparity_after_q [5];
+
   always_comb begin
     for (int i = 0; i < 5; i++) begin
       decoded[i] = decode_group(shifted_q[10*i +: 10]);
@@ -356,21 +382,61 @@ module mhb_lane_rx (
   logic restart_s5;
   logic extend_s5;
   logic twice_s5;
+  logic idle_s5;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       restart_s5 <= 1'b0;
       extend_s5  <= 1'b0;
       twice_s5   <= 1'b0;
+      idle_s5    <= 1'b0;
     end else begin
       restart_s5 <= restart_s4;
       extend_s5  <= extend_s4;
       twice_s5   <= twice_s4;
+      idle_s5    <= idle_s4;
     end
   end
 
+  // value, K flag and disparity step
+  // These are the same for both COM code groups, so they hold from one idle
+  // word to the next. The disparity checks alternate and load every clock.
+  logic decode_clk;
+
+  mhb_clock_gate u_decode_gate (
+    .clk         (clk),
+    .enable      (!(idle_s4 && idle_s5)),
+    .scan_enable (scan_enable),
+    .gated_clk   (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk) begin
+    for (int i = 0; i < 5; i++) begin
+      value_q[i]          <= decoded[i].value;
+      k_q[i]              <= decoded[i].k;
+      sets_disparity_q[i] <= decoded[i].sets_disparity;
+    end
+  end
+
+  // disparity checks
   always_ff @(posedge clk) begin
-    decoded_q <= decoded;
+    for (int i = 0; i < 5; i++) begin
+      bad_minus_q[i]       <= decoded[i].bad_minus;
+      bad_plus_q[i]        <= decoded[i].bad_plus;
+      disparity_after_q[i] <= decoded[i].disparity_after;
+    end
+  end
+
+  // decoded characters for stage 5
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      decoded_q[i].value           = value_q[i];
+      decoded_q[i].k               = k_q[i];
+      decoded_q[i].bad_minus       = bad_minus_q[i];
+      decoded_q[i].bad_plus        = bad_plus_q[i];
+      decoded_q[i].sets_disparity  = sets_disparity_q[i];
+      decoded_q[i].disparity_after = disparity_after_q[i];
+    end
   end
 
   // ==========================================================================
@@ -459,7 +525,26 @@ module mhb_lane_rx (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // character values
+  logic char_idle;
+  logic char_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      char_idle <= 1'b0;
+    end else begin
+      char_idle <= idle_s5;
+    end
+  end
+
+  mhb_clock_gate u_char_gate (
+    .clk         (clk),
+    .enable      (!(idle_s5 && char_idle)),
+    .scan_enable (scan_enable),
+    .gated_clk   (char_clk)
+  );
+
+  always_ff @(posedge char_clk) begin
     for (int i = 0; i < 5; i++) begin
       char_data[8*i +: 8] <= decoded_q[i].value;
     end
