@@ -137,12 +137,55 @@ module mhb_link_rx (
     end
   end
 
+  // Stage enables. A clock whose ten characters are all K codes with bit 0
+  // clear (COM, AM, coding errors) gives ten kept END tokens of value 0. A
+  // stage is clocked only while it or the stage ahead of it holds another
+  // clock, because reloading one idle clock over another changes nothing.
+  logic [9:0] char_idle;
+  logic       class_active;
+  logic       class_loaded;
+  logic       class_enable;
+  logic       checked_enable;
+  logic       framed_enable;
+
+  always_comb begin
+    for (int c = 0; c < 10; c++) begin
+      char_idle[c] = link_k[c] && !link_data[8*c];
+    end
+  end
+
+  assign class_active = !(link_valid && (char_idle == '1));
+  assign class_enable = class_active || class_loaded;
+
+  // Reset opens every stage, so that the registers without reset load as before.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      class_loaded   <= 1'b1;
+      checked_enable <= 1'b1;
+      framed_enable  <= 1'b1;
+    end else begin
+      class_loaded   <= class_active;
+      checked_enable <= class_enable;
+      framed_enable  <= checked_enable;
+    end
+  end
+
+  // class stage clock
+  logic class_clk;
+
+  mhb_clock_gate u_class_gate (
+    .clk         (clk),
+    .enable      (class_enable),
+    .scan_enable (scan_enable),
+    .gated_clk   (class_clk)
+  );
+
   logic [1:0] class_kind   [10];
   logic [7:0] class_value  [10];
   logic [3:1] class_amount [10];
   logic [3:0] class_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge class_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int p = 0; p < 10; p++) begin
         class_kind[p]   <= KIND_NONE;
@@ -158,7 +201,7 @@ module mhb_link_rx (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge class_clk) begin
     for (int p = 0; p < 10; p++) begin
       class_value[p] <= level_token[p].value;
     end
@@ -248,7 +291,20 @@ module mhb_link_rx (
   logic [1:0] checked_mode     [10];
   logic [7:0] checked_previous [2];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // check stage clock
+  logic checked_clk;
+
+  mhb_clock_gate u_checked_gate (
+    .clk         (clk),
+    .enable      (checked_enable),
+    .scan_enable (scan_enable),
+    .gated_clk   (checked_clk)
+  );
+
+  // checked_previous and checked_mode can keep older values while the stage
+  // holds. A header of this stage reads them, and the framing stage copies
+  // checked_previous only after a load here, so an older value is never used.
+  always_ff @(posedge checked_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int j = 0; j < 3; j++) begin
         window_kind[j] <= KIND_NONE;
@@ -272,7 +328,7 @@ module mhb_link_rx (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge checked_clk) begin
     for (int j = 0; j < 3; j++) begin
       window_value[j] <= recent[class_count + 4'(j)].value;
     end
@@ -286,6 +342,19 @@ module mhb_link_rx (
   // ==========================================================================
   // Stage 3: packet framing
   // ==========================================================================
+  // Framing stage clock, for the frame state and the framed registers.
+  // framed_previous, framed_wide, framed_rotate and framed_tail_first can keep
+  // older values while the stage holds. They are read only with a pixel, an
+  // island byte write or a store, and an idle stage holds none of these.
+  logic framed_clk;
+
+  mhb_clock_gate u_framed_gate (
+    .clk         (clk),
+    .enable      (framed_enable),
+    .scan_enable (scan_enable),
+    .gated_clk   (framed_clk)
+  );
+
   // frame_count holds the payload bytes of an open island packet, saturated
   // at 32, or the byte phase of an open video packet modulo 6.
   logic [1:0] frame_mode;
@@ -407,7 +476,7 @@ module mhb_link_rx (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge framed_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_mode    <= MODE_NONE;
       frame_count   <= '0;
@@ -473,7 +542,7 @@ module mhb_link_rx (
   logic       framed_head_write;
   logic [3:0] framed_head_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge framed_clk or negedge rst_n) begin
     if (!rst_n) begin
       framed_pixel       <= '0;
       for (int p = 0; p < 10; p++) begin
@@ -517,7 +586,7 @@ module mhb_link_rx (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge framed_clk) begin
     for (int p = 0; p < 10; p++) begin
       framed_value[p] <= checked_value[p];
     end
