@@ -481,37 +481,40 @@ module mhb_core (
   mhb_tmds_enc #(
     .CHANNEL (0)
   ) u_tmds_enc0 (
-    .clk       (pix_clk),
-    .rst_n     (pix_reset_n),
-    .char_kind (pix_char_kind),
-    .char_data (pix_char_data[0]),
-    .char_ctrl (pix_char_ctrl[0]),
-    .char_terc (pix_char_terc[0]),
-    .tmds_out  (tmds_ch0)
+    .clk         (pix_clk),
+    .rst_n       (pix_reset_n),
+    .scan_enable (scan_en),
+    .char_kind   (pix_char_kind),
+    .char_data   (pix_char_data[0]),
+    .char_ctrl   (pix_char_ctrl[0]),
+    .char_terc   (pix_char_terc[0]),
+    .tmds_out    (tmds_ch0)
   );
 
   mhb_tmds_enc #(
     .CHANNEL (1)
   ) u_tmds_enc1 (
-    .clk       (pix_clk),
-    .rst_n     (pix_reset_n),
-    .char_kind (pix_char_kind),
-    .char_data (pix_char_data[1]),
-    .char_ctrl (pix_char_ctrl[1]),
-    .char_terc (pix_char_terc[1]),
-    .tmds_out  (tmds_ch1)
+    .clk         (pix_clk),
+    .rst_n       (pix_reset_n),
+    .scan_enable (scan_en),
+    .char_kind   (pix_char_kind),
+    .char_data   (pix_char_data[1]),
+    .char_ctrl   (pix_char_ctrl[1]),
+    .char_terc   (pix_char_terc[1]),
+    .tmds_out    (tmds_ch1)
   );
 
   mhb_tmds_enc #(
     .CHANNEL (2)
   ) u_tmds_enc2 (
-    .clk       (pix_clk),
-    .rst_n     (pix_reset_n),
-    .char_kind (pix_char_kind),
-    .char_data (pix_char_data[2]),
-    .char_ctrl (pix_char_ctrl[2]),
-    .char_terc (pix_char_terc[2]),
-    .tmds_out  (tmds_ch2)
+    .clk         (pix_clk),
+    .rst_n       (pix_reset_n),
+    .scan_enable (scan_en),
+    .char_kind   (pix_char_kind),
+    .char_data   (pix_char_data[2]),
+    .char_ctrl   (pix_char_ctrl[2]),
+    .char_terc   (pix_char_terc[2]),
+    .tmds_out    (tmds_ch2)
   );
 
   mhb_freq_loop u_freq_loop (

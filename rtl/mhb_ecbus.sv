@@ -73,7 +73,19 @@ module mhb_ecbus (
   assign sync_char = pin_k && (pin_data == E_SYNC);
   assign slot_zero = (slot == 5'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // character gate
+  // The character registers are read only behind command_char and
+  // burst_char, which follow a valid pin character.
+  logic char_clk;
+
+  mhb_clock_gate u_char_gate (
+    .clk         (clk),
+    .enable      (pin_valid),
+    .scan_enable (scan_enable),
+    .gated_clk   (char_clk)
+  );
+
+  always_ff @(posedge char_clk or negedge rst_n) begin
     if (!rst_n) begin
       locked <= 1'b0;
       slot   <= 5'd0;
@@ -102,7 +114,7 @@ module mhb_ecbus (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge char_clk) begin
     char_data     <= pin_data;
     char_is_data  <= !pin_k;
     char_is_empty <= pin_k && (pin_data == E_IDLE);
@@ -118,7 +130,17 @@ module mhb_ecbus (
 
   assign command_write = command_char && char_is_data && (command_state == COMMAND_DATA);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // parser gate, shared with the burst channel
+  logic parser_clk;
+
+  mhb_clock_gate u_parser_gate (
+    .clk         (clk),
+    .enable      (command_char || burst_char || sync_lost),
+    .scan_enable (scan_enable),
+    .gated_clk   (parser_clk)
+  );
+
+  always_ff @(posedge parser_clk or negedge rst_n) begin
     if (!rst_n) begin
       command_state <= COMMAND_OPCODE;
     end else if (sync_lost) begin
@@ -144,7 +166,7 @@ module mhb_ecbus (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge parser_clk) begin
     if (command_char && char_is_data && (command_state == COMMAND_ADDRESS)) begin
       command_address <= char_data;
     end
@@ -183,7 +205,7 @@ module mhb_ecbus (
                       || (burst_char && !char_is_data && !char_is_empty)
                       || (burst_char && char_is_data && (burst_state == BURST_CHECK) && !check_good);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge parser_clk or negedge rst_n) begin
     if (!rst_n) begin
       burst_state <= BURST_IDLE;
     end else if (sync_lost) begin
@@ -215,7 +237,7 @@ module mhb_ecbus (
   end
 
   // address, count and running sum
-  always_ff @(posedge clk) begin
+  always_ff @(posedge parser_clk) begin
     if (burst_char && char_is_start) begin
       burst_sum <= 8'd0;
     end else if (burst_char && char_is_data) begin
@@ -236,7 +258,7 @@ module mhb_ecbus (
   end
 
   // FIFO pointers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge parser_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer  <= 5'd0;
       commit_pointer <= 5'd0;
@@ -285,17 +307,34 @@ module mhb_ecbus (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pointer <= 5'd0;
       write_enable <= 1'b0;
     end else begin
       write_enable <= command_write || burst_pending;
+    end
+  end
+
+  // writer gate
+  // The write address and data are read only while write_enable is high.
+  logic writer_clk;
+
+  mhb_clock_gate u_writer_gate (
+    .clk         (clk),
+    .enable      (command_write || burst_pending),
+    .scan_enable (scan_enable),
+    .gated_clk   (writer_clk)
+  );
+
+  always_ff @(posedge writer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= 5'd0;
+    end else begin
       if (burst_pending && !command_write) begin
         read_pointer <= read_pointer + 5'd1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge writer_clk) begin
     if (command_write) begin
       write_address <= command_address;
       write_data    <= char_data;

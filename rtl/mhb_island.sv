@@ -145,30 +145,47 @@ module mhb_island (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_enable   <= 1'b0;
-      read_address  <= '0;
       issued_valid  <= 1'b0;
-      issued_entry  <= 1'b0;
-      issued_word   <= '0;
-      issued_last   <= 1'b0;
       landing_valid <= 1'b0;
-      landing_entry <= 1'b0;
-      landing_word  <= '0;
-      landing_last  <= 1'b0;
       pkt_rptr_gray <= '0;
     end else begin
       read_enable   <= issue;
+      issued_valid  <= issue;
+      landing_valid <= issued_valid;
+      pkt_rptr_gray <= send_pointer ^ {1'b0, send_pointer[6:1]};
+    end
+  end
+
+  // fetch gate
+  // The issued and landing fields are read only beside their valid bits.
+  logic fetch_clk;
+
+  mhb_clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (issue || issued_valid),
+    .scan_enable (scan_enable),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_address  <= '0;
+      issued_entry  <= 1'b0;
+      issued_word   <= '0;
+      issued_last   <= 1'b0;
+      landing_entry <= 1'b0;
+      landing_word  <= '0;
+      landing_last  <= 1'b0;
+    end else begin
       if (issue) begin
         read_address <= {fetch_pointer[5:0], fetch_word(issue_position)};
       end
-      issued_valid  <= issue;
       issued_entry  <= fetch_pointer[0];
       issued_word   <= fetch_word(issue_position);
       issued_last   <= issue_position == 3'd7;
-      landing_valid <= issued_valid;
       landing_entry <= issued_entry;
       landing_word  <= issued_word;
       landing_last  <= issued_last;
-      pkt_rptr_gray <= send_pointer ^ {1'b0, send_pointer[6:1]};
     end
   end
 
@@ -223,6 +240,7 @@ module mhb_island (
   logic [1:0] packets;
   logic       tx_valid;
   logic       tx_valid_now;
+  logic       held_active;
   logic [2:0] quad_in_packet;
   logic [1:0] packet_index;
   logic       last_quad;
@@ -250,11 +268,6 @@ module mhb_island (
       align_delayed[1] <= 1'b0;
       count_delayed[0] <= '0;
       count_delayed[1] <= '0;
-      active           <= 1'b0;
-      align            <= 1'b0;
-      quad             <= '0;
-      packets          <= '0;
-      tx_entry         <= 1'b0;
       tx_valid         <= 1'b0;
     end else begin
       start_delayed[0] <= island_start;
@@ -266,6 +279,30 @@ module mhb_island (
       count_delayed[0] <= island_count;
       count_delayed[1] <= count_delayed[0];
       tx_valid         <= tx_valid_now;
+    end
+  end
+
+  // sequence gate
+  // Between islands the sequence, the parity and the TERC4 bits of channels
+  // 1 and 2 hold, because the encoders read those bits only for island data.
+  // The clock after an island stays enabled for the pair sent one clock late.
+  logic sequence_clk;
+
+  mhb_clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (start_delayed[1] || active || held_active),
+    .scan_enable (scan_enable),
+    .gated_clk   (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active   <= 1'b0;
+      align    <= 1'b0;
+      quad     <= '0;
+      packets  <= '0;
+      tx_entry <= 1'b0;
+    end else begin
       if (stop_delayed[1]) begin
         active   <= 1'b0;
       end else if (start_delayed[1]) begin
@@ -330,7 +367,7 @@ module mhb_island (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       header_parity <= '0;
       for (int k = 0; k < 4; k++) begin
@@ -375,7 +412,6 @@ module mhb_island (
   logic [1:0] held_high [2];
   logic [3:0] held_ch1  [2];
   logic [3:0] held_ch2  [2];
-  logic       held_active;
   logic [1:0] slot_high [4];
   logic [3:0] slot_ch1  [4];
   logic [3:0] slot_ch2  [4];
@@ -405,24 +441,32 @@ module mhb_island (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_active <= 1'b0;
+      char_terc0  <= '0;
+    end else begin
+      held_active <= active;
+      // the guard band needs {1, 1, VSYNC, HSYNC} on channel 0
+      for (int s = 0; s < 4; s++) begin
+        char_terc0[4*s +: 4] <= {slot_data[s] ? slot_high[s] : 2'b11, island_sync[2*(s/2) +: 2]};
+      end
+    end
+  end
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
+    if (!rst_n) begin
       for (int s = 0; s < 2; s++) begin
         held_high[s] <= '0;
         held_ch1[s]  <= '0;
         held_ch2[s]  <= '0;
       end
-      char_terc0 <= '0;
       char_terc1 <= '0;
       char_terc2 <= '0;
     end else begin
-      held_active <= active;
       for (int s = 0; s < 2; s++) begin
         held_high[s] <= quad_high[s+2];
         held_ch1[s]  <= quad_ch1[s+2];
         held_ch2[s]  <= quad_ch2[s+2];
       end
-      // the guard band needs {1, 1, VSYNC, HSYNC} on channel 0
       for (int s = 0; s < 4; s++) begin
-        char_terc0[4*s +: 4] <= {slot_data[s] ? slot_high[s] : 2'b11, island_sync[2*(s/2) +: 2]};
         char_terc1[4*s +: 4] <= slot_ch1[s];
         char_terc2[4*s +: 4] <= slot_ch2[s];
       end

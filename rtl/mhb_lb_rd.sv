@@ -133,7 +133,6 @@ module mhb_lb_rd (
       line_toggle_seen  <= 1'b0;
       frame_toggle_seen <= 1'b0;
       frame_marker      <= 1'b0;
-      marker            <= '0;
       marker_pending    <= 1'b0;
     end else begin
       run_delayed       <= {run_delayed[0], link_run_echo};
@@ -143,15 +142,32 @@ module mhb_lb_rd (
       line_toggle_seen  <= line_toggle_sync;
       frame_toggle_seen <= frame_toggle_sync;
       frame_marker      <= running_now & (frame_toggle_sync ^ frame_toggle_seen);
-      if (marker_event) begin
-        marker <= marker_address;
-      end
       if (!running_now) begin
         marker_pending <= 1'b0;
       end else if (marker_event) begin
         marker_pending <= 1'b1;
       end else if (line_start && locked) begin
         marker_pending <= 1'b0;
+      end
+    end
+  end
+
+  // marker gate, shared with the fill level
+  logic marker_clk;
+
+  mhb_clock_gate u_marker_gate (
+    .clk         (clk),
+    .enable      (marker_event || (line_start && locked && running_now && marker_pending)),
+    .scan_enable (scan_enable),
+    .gated_clk   (marker_clk)
+  );
+
+  always_ff @(posedge marker_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker <= '0;
+    end else begin
+      if (marker_event) begin
+        marker <= marker_address;
       end
     end
   end
@@ -174,7 +190,17 @@ module mhb_lb_rd (
   assign issue_ok      = issue_want & (written != 11'd0) & (!written[10] | (written[9:0] == 10'd0));
   assign next_pointer  = issue_pointer + {10'd0, issue_ok};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // read gate
+  logic read_clk;
+
+  mhb_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (!locked || line_start || reading),
+    .scan_enable (scan_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       reading      <= 1'b0;
       words_left   <= '0;
@@ -289,10 +315,16 @@ module mhb_lb_rd (
   // ==========================================================================
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fill       <= '0;
       fill_valid <= 1'b0;
     end else begin
       fill_valid <= line_start & locked & running_now & marker_pending;
+    end
+  end
+
+  always_ff @(posedge marker_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill <= '0;
+    end else begin
       if (line_start && locked && running_now && marker_pending) begin
         fill <= wptr - marker;
       end

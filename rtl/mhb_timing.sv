@@ -163,26 +163,47 @@ module mhb_timing
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       h_count <= '0;
+    end else if (restart) begin
+      h_count <= '0;
+    end else if (acquire && lag_zero) begin
+      h_count <= '0;
+    end else if (acquire) begin
+      h_count <= acquire_position;
+    end else if (line_wrap) begin
+      h_count <= {11'd0, 3'd4 - remaining[2:0]};
+    end else begin
+      h_count <= h_count + 14'd4;
+    end
+  end
+
+  // line gate
+  // The enable shares the line_wrap compare with the h_count path, which
+  // has ample margin at the pixel clock.
+  logic line_clk;
+
+  mhb_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (restart || acquire || line_wrap),
+    .scan_enable (scan_enable),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk or negedge rst_n) begin
+    if (!rst_n) begin
       v_count <= '0;
       v_next  <= 13'd1;
     end else if (restart) begin
-      h_count <= '0;
       v_count <= v_last;
       v_next  <= '0;
     end else if (acquire && lag_zero) begin
-      h_count <= '0;
       v_count <= '0;
       v_next  <= 13'd1;
     end else if (acquire) begin
-      h_count <= acquire_position;
       v_count <= v_last;
       v_next  <= '0;
     end else if (line_wrap) begin
-      h_count <= {11'd0, 3'd4 - remaining[2:0]};
       v_count <= v_next;
       v_next  <= (v_next == v_last) ? 13'd0 : v_next + 13'd1;
-    end else begin
-      h_count <= h_count + 14'd4;
     end
   end
 
@@ -379,7 +400,32 @@ module mhb_timing
   pair_t pair_a_stage [4];
   pair_t pair_b_stage [4];
 
+  // stage gate
+  // The pairs change only at window edges, so the stages shift while a new
+  // decode enters stage 0 and for three clocks after it. The compare at
+  // stage 0 stands in for an enable, because the decode has none.
+  logic       pair_changed;
+  logic [2:0] change_delayed;
+  logic       stage_clk;
+
+  assign pair_changed = (pair_a_decoded != pair_a_stage[0]) || (pair_b_decoded != pair_b_stage[0]);
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      change_delayed <= '0;
+    end else begin
+      change_delayed <= {change_delayed[1:0], pair_changed};
+    end
+  end
+
+  mhb_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (pair_changed || (change_delayed != 3'd0)),
+    .scan_enable (scan_enable),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 4; i++) begin
         pair_a_stage[i] <= '0;

@@ -76,8 +76,33 @@ module mhb_video (
     end
   end
 
+  // character gate
+  // Without a word every slot takes FILL_COLOR, so the registers hold once
+  // the fill is loaded. Slot 0 of each channel is compared with FILL_COLOR
+  // to catch a new color, because no configuration event reaches this unit.
+  logic fill_loaded;
+  logic fill_changed;
+  logic char_clk;
+
+  assign fill_changed = {char_data2[7:0], char_data1[7:0], char_data0[7:0]} != fill_color;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_loaded <= 1'b0;
+    end else begin
+      fill_loaded <= !word_ok && !upper_ok;
+    end
+  end
+
+  mhb_clock_gate u_char_gate (
+    .clk         (clk),
+    .enable      (word_ok || upper_ok || !fill_loaded || fill_changed),
+    .scan_enable (scan_enable),
+    .gated_clk   (char_clk)
+  );
+
   // channel c carries bits 8c+7:8c of each pixel
-  always_ff @(posedge clk) begin
+  always_ff @(posedge char_clk) begin
     char_data0 <= {pixel[3][7:0],   pixel[2][7:0],   pixel[1][7:0],   pixel[0][7:0]};
     char_data1 <= {pixel[3][15:8],  pixel[2][15:8],  pixel[1][15:8],  pixel[0][15:8]};
     char_data2 <= {pixel[3][23:16], pixel[2][23:16], pixel[1][23:16], pixel[0][23:16]};
