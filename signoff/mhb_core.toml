@@ -148,6 +148,15 @@ from   = ["u_cfg_sync.hold[*]"]
 reason = "configuration held in the link domain until the pixel shadow has loaded it under the synchronized request"
 
 # ============================================================================
+# Goals
+# ============================================================================
+# Release 1.1: workload power 10% below release 1.0's 35.28 mW, at the
+# typical corner on the workload run
+[[goal]]
+figure = "power_mw"
+max    = 31.7
+
+# ============================================================================
 # Decks
 # ============================================================================
 # The kit's extra rules ran clean once on the filled layout, in six tiles of
