@@ -73,19 +73,7 @@ module mhb_ecbus (
   assign sync_char = pin_k && (pin_data == E_SYNC);
   assign slot_zero = (slot == 5'd0);
 
-  // character gate
-  // The character registers are read only behind command_char and
-  // burst_char, which follow a valid pin character.
-  logic char_clk;
-
-  mhb_clock_gate u_char_gate (
-    .clk         (clk),
-    .enable      (pin_valid),
-    .scan_enable (scan_enable),
-    .gated_clk   (char_clk)
-  );
-
-  always_ff @(posedge char_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       locked <= 1'b0;
       slot   <= 5'd0;
@@ -113,6 +101,18 @@ module mhb_ecbus (
       sync_lost    <= pin_valid && locked && (sync_char != slot_zero);
     end
   end
+
+  // character gate
+  // The character registers are read only behind command_char and
+  // burst_char, which follow a valid pin character.
+  logic char_clk;
+
+  mhb_clock_gate u_char_gate (
+    .clk         (clk),
+    .enable      (pin_valid),
+    .scan_enable (scan_enable),
+    .gated_clk   (char_clk)
+  );
 
   always_ff @(posedge char_clk) begin
     char_data     <= pin_data;

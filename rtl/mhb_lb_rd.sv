@@ -190,17 +190,7 @@ module mhb_lb_rd (
   assign issue_ok      = issue_want & (written != 11'd0) & (!written[10] | (written[9:0] == 10'd0));
   assign next_pointer  = issue_pointer + {10'd0, issue_ok};
 
-  // read gate
-  logic read_clk;
-
-  mhb_clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (!locked || line_start || reading),
-    .scan_enable (scan_enable),
-    .gated_clk   (read_clk)
-  );
-
-  always_ff @(posedge read_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reading      <= 1'b0;
       words_left   <= '0;

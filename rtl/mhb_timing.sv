@@ -163,47 +163,26 @@ module mhb_timing
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       h_count <= '0;
+      v_count <= '0;
+      v_next  <= 13'd1;
     end else if (restart) begin
       h_count <= '0;
+      v_count <= v_last;
+      v_next  <= '0;
     end else if (acquire && lag_zero) begin
       h_count <= '0;
+      v_count <= '0;
+      v_next  <= 13'd1;
     end else if (acquire) begin
       h_count <= acquire_position;
+      v_count <= v_last;
+      v_next  <= '0;
     end else if (line_wrap) begin
       h_count <= {11'd0, 3'd4 - remaining[2:0]};
-    end else begin
-      h_count <= h_count + 14'd4;
-    end
-  end
-
-  // line gate
-  // The enable shares the line_wrap compare with the h_count path, which
-  // has ample margin at the pixel clock.
-  logic line_clk;
-
-  mhb_clock_gate u_line_gate (
-    .clk         (clk),
-    .enable      (restart || acquire || line_wrap),
-    .scan_enable (scan_enable),
-    .gated_clk   (line_clk)
-  );
-
-  always_ff @(posedge line_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      v_count <= '0;
-      v_next  <= 13'd1;
-    end else if (restart) begin
-      v_count <= v_last;
-      v_next  <= '0;
-    end else if (acquire && lag_zero) begin
-      v_count <= '0;
-      v_next  <= 13'd1;
-    end else if (acquire) begin
-      v_count <= v_last;
-      v_next  <= '0;
-    end else if (line_wrap) begin
       v_count <= v_next;
       v_next  <= (v_next == v_last) ? 13'd0 : v_next + 13'd1;
+    end else begin
+      h_count <= h_count + 14'd4;
     end
   end
 
