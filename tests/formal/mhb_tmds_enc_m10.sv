@@ -7,6 +7,7 @@ module mhb_tmds_enc_m10 #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
   input  logic [11:0] char_kind,
   input  logic [31:0] char_data,
   input  logic [7:0]  char_ctrl,
@@ -76,8 +77,45 @@ module mhb_tmds_enc_m10 #(
   end
 
   always_ff @(posedge clk) begin
-    stage1_data <= char_data;
     stage1_ctrl <= char_ctrl;
+  end
+
+  // input gates by character kind
+  // A data byte is read only for a video character and a TERC4 nibble only
+  // for a data-island character, so both hold through other periods.
+  logic data_load;
+  logic terc_load;
+  logic data_clk;
+  logic terc_clk;
+
+  always_comb begin
+    data_load = 1'b0;
+    terc_load = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      data_load = data_load | (char_kind[3*k +: 3] == CHAR_VIDEO);
+      terc_load = terc_load | (char_kind[3*k +: 3] == CHAR_TERC4) | (char_kind[3*k +: 3] == CHAR_ISLAND_GUARD);
+    end
+  end
+
+  mhb_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_load),
+    .scan_enable (scan_enable),
+    .gated_clk   (data_clk)
+  );
+
+  mhb_clock_gate u_terc_gate (
+    .clk         (clk),
+    .enable      (terc_load),
+    .scan_enable (scan_enable),
+    .gated_clk   (terc_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    stage1_data <= char_data;
+  end
+
+  always_ff @(posedge terc_clk) begin
     stage1_terc <= char_terc;
   end
 
@@ -166,6 +204,20 @@ module mhb_tmds_enc_m10 #(
   always_ff @(posedge clk) begin
     stage2_video       <= next_video;
     stage2_word        <= next_word;
+  end
+
+  // step gate
+  // The disparity steps and tests are read only for video characters.
+  logic step_clk;
+
+  mhb_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (|next_video),
+    .scan_enable (scan_enable),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
     stage2_step_invert <= next_step_invert;
     stage2_step_keep   <= next_step_keep;
     stage2_balanced    <= next_balanced;

@@ -19,10 +19,10 @@ module proof_m10 #(
 
   mhb_reset_sync u_sync (.clk(clk), .reset_in_n(reset_pin_n), .test_mode(test_mode), .reset_out_n(rst_n));
 
-  mhb_tmds_enc #(.CHANNEL(0)) u_gold (.clk(clk), .rst_n(rst_n), .char_kind(char_kind), .char_data(char_data),
+  mhb_tmds_enc #(.CHANNEL(0)) u_gold (.clk(clk), .rst_n(rst_n), .scan_enable(1'b0), .char_kind(char_kind), .char_data(char_data),
                                       .char_ctrl(char_ctrl), .char_terc(char_terc), .tmds_out(gold_out));
 
-  mhb_tmds_enc_m10 #(.CHANNEL(0)) u_mutant (.clk(clk), .rst_n(rst_n), .char_kind(char_kind), .char_data(char_data),
+  mhb_tmds_enc_m10 #(.CHANNEL(0)) u_mutant (.clk(clk), .rst_n(rst_n), .scan_enable(1'b0), .char_kind(char_kind), .char_data(char_data),
                                             .char_ctrl(char_ctrl), .char_terc(char_terc), .tmds_out(mutant_out));
 
   always @* begin
