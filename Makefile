@@ -287,11 +287,12 @@ power-breakdown:
 	$(PYTHON) scripts/power_breakdown.py --run $(POWER_RUN) --netlist $(FINAL_DIR)/$(TOP).v \
 	  --def $(FINAL_DEF) --liberty $(TYP_LIBS) --record runs/power_breakdown.rst --label "$(POWER_LABEL)"
 
-# Equivalence proofs of the two mutants that no port shows; each proof is
-# expected to pass, and its counterpart with test_mode free or a broken
-# shadow register to fail.
+# Equivalence proofs of the mutants that no port shows; each proof is
+# expected to pass, and its counterpart with test_mode free, a broken
+# shadow register or a freed input to fail.
 FORMAL_DIR := $(BUILD)/formal
-FORMAL_JOBS := m10_func:PASS m10_test:FAIL m103_shadow:PASS m103_broken_bmc:FAIL
+FORMAL_JOBS := m10_func:PASS m10_test:FAIL m103_shadow:PASS m103_broken_bmc:FAIL \
+               m17_func:PASS m17_free:FAIL m99_video:PASS m99_broken_bmc:FAIL m99_port_bmc:FAIL
 
 .PHONY: proofs
 proofs:
