@@ -6,21 +6,29 @@ mhb_core integration notes
 ========
 
 mhb_core is the MHL-to-HDMI bridge core of the adapter chip, delivered as a
-flat hard macro on IHP SG13G2. It holds 28,752 logic cells and seven
+flat hard macro on IHP SG13G2. It holds 29,513 logic cells and seven
 two-port SRAMs, and runs on three mutually asynchronous clocks: link_clk
 (120 MHz), pix_clk (up to 74.25 MHz) and byp_clk (148.5 MHz). Its ports,
 registers and protocols are defined in the interface specification, and its
 structure and budgets in the block specification. These notes give what the
 chip needs to place, connect, clock, power and test the block.
 
-These notes describe release 1.0 (commit 72e8a31). Its release run R2
-rebuilt layout L5 from a clean checkout, byte for byte in the routed DEF,
-and ended SIGNOFF PASS in both its whole sign-off run and its release run of
-the sign-off command, with every figure equal to those of the sign-off run
-SO3 on L5. L5 adds decap cells and metal fill (section 3.4) to layout L4,
-which had passed sign-off run SO2 and run R1 from a clean checkout without
-them. Unless a figure names another source, it comes from SO3, and R2
-repeated it, or from the files that L5 wrote (build/final/).
+These notes describe release 1.1, at the release commit given in the README.
+Release 1.1 lowers the power at the workload from 35.28 to 27.04 mW, with
+the testbench and every other target of release 1.0 unchanged. The RTL
+gates the registers that hold between uses at their source (173 clock gates
+in the routed netlist, against 142 in release 1.0), the clock trees end in
+buf_2 leaf buffers, timing-driven placement keeps none of its repairs, and
+an ECO stage routes again every clock trunk that reached a buffer pin on a
+long jog below the clock layers.
+
+The layout of release 1.1 is L8, which is layout L7 with that ECO. Unless a
+figure names another source, it comes from SO6, the whole sign-off run on
+L8, or from the files that L8 wrote (build/final/). SO6 passed every check
+of the design and the layout; the planted clock-leaf fault of the project's
+own checks could not be built there and was caught in a later run of the
+faults check, after the fault script was mended (runs/power_recovery.rst,
+section 5). The release run of release 1.1 is given in the README.
 
 2 Hand-off views
 ================
@@ -57,14 +65,14 @@ Each model is written in a session of its own, with only that corner's
 libraries loaded, from constraints without driving cells. The port budgets
 of the specification count from the mean clock arrival at the block's
 registers, so the plain input and output delays of each SDC differ by corner
-(the lane inputs' maximum delay is 4.887 ns at the slow corner and 3.984 ns
+(the lane inputs' maximum delay is 4.880 ns at the slow corner and 4.001 ns
 at the fast one). `make model-check` times the routed netlist with its
 parasitics under each SDC and holds it to the last sign-off run, and holds
 each model to the netlist, by port group (lane, eCBUS, bypass in, TMDS, PLL
-word, bypass out, scan), within 10 ps or 1%. On L5 it passed against SO3
+word, bypass out, scan), within 10 ps or 1%. On L8 it passed against SO6
 at all five modes and corners. A Liberty pin holds its wire as one lumped
 capacitance, so a model used with a driving cell on the clock ports can read
-up to 12 ps away from the netlist.
+up to 13 ps away from the netlist (bypass output setup at the slow corner).
 
 Every clock-domain crossing is closed inside the block and checked by the
 sign-off crossing check, so the chip needs no constraint between the three
@@ -86,7 +94,7 @@ outline was fixed at RTL freeze.
 The supply pins are the vertical TopMetal1 straps of the block's grid, which
 run from y = 11.12 um to y = 2,226.64 um. The chip connects to them with
 TopVia2 from its own TopMetal2 grid. The straps are given in the table below
-(DEF of L5).
+(DEF of L8).
 
 ======  =========  ======  ==========  ===========  =========================
 Net     Layer      Straps  Width (um)  Pitch (um)   Centres, x (um)
@@ -95,22 +103,22 @@ VDD     TopMetal1  24      2.20        75.60        23.68 to 1,762.48
 VSS     TopMetal1  23      2.20        75.60        61.48 to 1,724.68
 ======  =========  ======  ==========  ===========  =========================
 
-Static IR drop was analysed in SO3 with ideal supplies at every strap. The
+Static IR drop was analysed in SO6 with ideal supplies at every strap. The
 current that the analysis assumes is the average power of the workload run
-(section 8) in the logic cells and SRAMs, 35.17 mW at the typical corner and
-1.20 V, or about 29.3 mA through each rail, spread over the cells by their
+(section 8) in the logic cells and SRAMs, 26.93 mW at the typical corner and
+1.20 V, or about 22.4 mA through each rail, spread over the cells by their
 own power. The 0.11 mW that the decap cells leak is left out of it. The
 results are given in the table below.
 
-======  ==========  ===========  =========  ==============================================
+======  ==========  ===========  =========  ========================================
 Rail    Worst drop  Of 1.20 V    Average    Worst point
-======  ==========  ===========  =========  ==============================================
-VDD     4.13 mV     0.34%        0.47 mV    rebuffer12006 at (1,695.43, 1,429.12) um
-VSS     3.64 mV     0.30%        0.47 mV    clkbuf_1_0_0_byp_clk at (1,776.24, 1,008.87) um
-======  ==========  ===========  =========  ==============================================
+======  ==========  ===========  =========  ========================================
+VDD     8.91 mV     0.74%        0.36 mV    load_slew48134 at (1,720.39, 1,421.00) um
+VSS     7.30 mV     0.61%        0.37 mV    load_slew48112 at (1,705.26, 1,417.19) um
+======  ==========  ===========  =========  ========================================
 
 The limit of 3% per rail is shared between the block and the chip, because
-their drops add. The block's worst drop is 0.34%, which leaves 2.66% for the
+their drops add. The block's worst drop is 0.74%, which leaves 2.26% for the
 chip's grid down to the TopMetal1 straps.
 
 3.3 Routing layers and reserved tracks
@@ -118,15 +126,15 @@ chip's grid down to the TopMetal1 straps.
 
 Signals inside the block are routed on Metal5 and below, and the grid's rails
 and straps are on Metal1, Metal5 and TopMetal1. TopMetal2 and TopVia2 are free
-for the chip. The GDS of L5 holds no shape on either layer (counted with
-KLayout on build/final/mhb_core.gds), and sign-off found no signal net above
+for the chip. The GDS of L8 holds no shape on either layer (counted with
+KLayout on build/final/mhb_core.gds), and SO6 found no signal net above
 Metal5 and no supply net above TopMetal1. The LEF abstract obstructs the whole
 block on Metal1 to Metal4 and TopMetal1, and on Metal5 outside the reserved
 tracks.
 
 Every fourth Metal5 track is kept empty over the whole block, SRAMs included,
 for the chip's routing. The reserved tracks are given in the table below
-(TRACKS and BLOCKAGES of the DEF of L5, and the floorplan log).
+(TRACKS and BLOCKAGES of the DEF of L8, and the floorplan log).
 
 =====================  ==================================================
 Item                   Value
@@ -160,10 +168,12 @@ Metal5 and TopMetal2 get no fill. On Metal5 the reserved tracks, every
 1.68 um, leave bands of only 0.64 um between their keep-outs, and the kit's
 smallest filler is 1 um wide. TopMetal2 belongs to the chip.
 
-Run D2 checked the GDS of L5 with the kit's whole DRC deck, 862 rules with
-the extra rules, and with its density rules (build/signoff/drc_fill). The
-density of each layer over the block is given in the table below
-(drc/density.log of D2).
+Density and the kit's extra DRC rules were checked on L5 only, in run D2.
+No density run and no run of the extra rules was made on L8, so the figures
+and markers below are those of L5. D2 checked the GDS of L5 with the kit's
+whole DRC deck, 862 rules with the extra rules, and with its density rules
+(build/signoff/drc_fill). The density of each layer over the block is given
+in the table below (drc/density.log of D2).
 
 =========  ===========  =======  =============  ======
 Layer      Added by     Density  Kit limits     Result
@@ -206,7 +216,7 @@ the constraints time the pin against, and "async" marks a pin bounded by a
 maximum delay instead of an input delay.
 
 The table is generated by scripts/pin_table.py from the routed DEF of layout
-L5 (build/final/mhb_core.def) and the SDC written with it, and its pin order
+L8 (build/final/mhb_core.def) and the SDC written with it, and its pin order
 was checked against the LEF abstract of `make views`. `python3
 scripts/pin_table.py` prints it again from the current files.
 
@@ -279,33 +289,34 @@ registers (section 5).
 Each clock enters on its own pin and has its own tree inside the block. The
 chip balances its clock sources to those pins with the insertion delays in
 the table below, in ns. Latest, earliest and skew come from the project's
-clock check on the routed database of L5 (build/final/clocks.rpt), over the
+clock check on the routed database of L8 (build/final/clocks.rpt), over the
 registers and SRAM clock pins of each domain. The mean arrival at the
-registers is the sign-off command's own measure in SO3, and it is the
+registers is the sign-off command's own measure in SO6, and it is the
 reference of the port budgets.
 
 ========  ======  =========  =========  ======  ========  ======  ============
-Clock     Corner  Registers  SRAM pins  Latest  Earliest  Skew    Mean (SO3)
+Clock     Corner  Registers  SRAM pins  Latest  Earliest  Skew    Mean (SO6)
 ========  ======  =========  =========  ======  ========  ======  ============
-link_clk  slow    6,455      7          1.537   1.170     0.367   1.512
-link_clk  typ     6,455      7          0.987   0.748     0.238   0.964
-link_clk  fast    6,455      7          0.665   0.498     0.167   0.651
-pix_clk   slow    2,244      7          1.358   1.159     0.200   1.304
-pix_clk   typ     2,244      7          0.890   0.730     0.160   0.823
-pix_clk   fast    2,244      7          0.622   0.493     0.129   0.552
-byp_clk   slow    244        0          1.382   1.352     0.030   1.407
-byp_clk   typ     244        0          0.892   0.873     0.019   0.907
-byp_clk   fast    244        0          0.610   0.593     0.017   0.623
+link_clk  slow    6,447      7          1.509   1.060     0.449   1.504
+link_clk  typ     6,447      7          0.980   0.704     0.276   0.972
+link_clk  fast    6,447      7          0.663   0.473     0.189   0.668
+pix_clk   slow    2,248      7          1.739   1.427     0.312   1.718
+pix_clk   typ     2,248      7          1.110   0.897     0.213   1.071
+pix_clk   fast    2,248      7          0.734   0.589     0.145   0.701
+byp_clk   slow    244        0          1.346   1.142     0.203   1.308
+byp_clk   typ     244        0          0.867   0.733     0.134   0.826
+byp_clk   fast    244        0          0.583   0.492     0.091   0.544
 ========  ======  =========  =========  ======  ========  ======  ============
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C). The two measures use different extractions. The clock check
-extracts the final database, which holds the fill on L5, and its arrivals
-lie 0.012 to 0.043 ns later than on L4, while the sign-off means are the same
-as in SO2. For byp_clk the sign-off mean lies above the clock check's latest
-arrival at every corner, by up to 0.025 ns, and the cause was not traced. In
-SO3 the registers behind the ports lie within 0.062 ns (link_clk), 0.051 ns
-(pix_clk) and 0.020 ns (byp_clk) of the mean at the slow corner.
+extracts the final database with its metal fill, which the sign-off
+extraction does not see (section 11). Every sign-off mean lies between the
+clock check's earliest and latest arrivals, except that of link_clk at the
+fast corner, which lies about 0.005 ns above the latest. The cause was not
+traced. In SO6 the registers behind the ports lie within 0.069 ns
+(link_clk), 0.043 ns (pix_clk) and 0.142 ns (byp_clk) of the mean at the
+slow corner.
 
 6 PLL word interface
 ====================
@@ -354,15 +365,18 @@ north 250 um of the corridor under the input pins, and stage 2 into the south
 1.7 mm of the corridor. byp_clk enters at x = 1,732.80 um on the north edge,
 and its trunk runs down the corridor to a split that balances both stages.
 
-In SO3 the bypass ports met their budgets at every corner. The block's worst
-output setup slack is a bypass bit (byp_out_data[111], 2.182 ns at the slow
-corner), and the worst output hold slack is byp_out_valid (0.185 ns at the
-fast corner).
+In SO6 the bypass ports met their budgets at every corner. The block's worst
+output setup slack is a bypass port (byp_out_valid, 1.988 ns at the slow
+corner). The bus's worst output hold slack is byp_out_data[111] (0.195 ns at
+the fast corner), and the block's worst is 0.189 ns at tmds_ch0[15].
+On the input side the worst setup slack is byp_in_valid into the stage 1
+clock gate (2.399 ns at the slow corner), and the worst hold slack is
+byp_in_data[88] (0.109 ns at the fast corner).
 
 8 Power
 =======
 
-Power was computed in SO3 from the activity of the workload run (test=workload
+Power was computed in SO6 from the activity of the workload run (test=workload
 of the testbench) in mode func, at the typical corner, with the parasitics of
 the routed wires. The run sends 4K30 video in packed-pixel lines at four
 pixels per link clock, with data islands and bypass traffic alongside, and
@@ -372,17 +386,17 @@ over the whole run of 273.46 us, bring-up and acquisition included.
 ===========================  ==========
 Part                         Power (mW)
 ===========================  ==========
-Total                        35.28
-Internal                     25.82
-Switching                    9.34
+Total                        27.04
+Internal                     18.61
+Switching                    8.31
 Leakage                      0.123
-Clock network                8.49
-Registers                    19.84
-Combinational logic          5.49
+Clock network                5.52
+Registers                    14.47
+Combinational logic          5.59
 SRAMs                        1.46
 ===========================  ==========
 
-The decap cells of L5 leak 0.11 mW, which the leakage and combinational
+The decap cells of L8 leak 0.11 mW, which the leakage and combinational
 logic rows include. The activity comes from a simulation without cell
 delays, so glitch power is left out.
 
@@ -422,7 +436,7 @@ each reset on the other domains is given in the interface specification,
 section 4.6.
 
 The project's four-state reset check starts the RTL and the routed netlist of
-L5 from unknown state and finds all 23 control outputs (the twelve TMDS
+L8 from unknown state and finds all 23 control outputs (the twelve TMDS
 characters, the PLL word and toggle, byp_out_valid and the eight scan
 outputs) known after every reset. byp_out_data has no reset and is known
 from the first word on.
@@ -434,29 +448,29 @@ The block has full scan in eight chains, stitched by placement. The tester
 shifts them in mode shift, with test_mode and scan_en at 1 and all three
 clock pins driven at 40 ns (25 MHz). Each chain holds the registers of one
 domain only and shifts on that domain's clock pin, so no chain crosses a
-domain. scan_en also opens all 142 clock gates. The chains are given in the
-table below (scan report of L5, and the scan shift run on its routed
+domain. scan_en also opens all 173 clock gates. The chains are given in the
+table below (scan report of L8, and the scan shift run on its routed
 netlist).
 
 =====  ========================  ========  =========
 Chain  Ports                     Clock     Registers
 =====  ========================  ========  =========
-0      scan_in[0], scan_out[0]   link_clk  1,291
-1      scan_in[1], scan_out[1]   link_clk  1,291
-2      scan_in[2], scan_out[2]   link_clk  1,291
-3      scan_in[3], scan_out[3]   link_clk  1,291
-4      scan_in[4], scan_out[4]   link_clk  1,291
-5      scan_in[5], scan_out[5]   pix_clk   1,122
-6      scan_in[6], scan_out[6]   pix_clk   1,122
+0      scan_in[0], scan_out[0]   link_clk  1,289
+1      scan_in[1], scan_out[1]   link_clk  1,289
+2      scan_in[2], scan_out[2]   link_clk  1,290
+3      scan_in[3], scan_out[3]   link_clk  1,289
+4      scan_in[4], scan_out[4]   link_clk  1,290
+5      scan_in[5], scan_out[5]   pix_clk   1,124
+6      scan_in[6], scan_out[6]   pix_clk   1,124
 7      scan_in[7], scan_out[7]   byp_clk   244
 =====  ========================  ========  =========
 
-All 8,943 registers are on the chains and no chain inverts. A full load takes
-1,291 shift cycles, or 51.64 us at 25 MHz. The scan ports are budgeted a fifth
+All 8,939 registers are on the chains and no chain inverts. A full load takes
+1,290 shift cycles, or 51.60 us at 25 MHz. The scan ports are budgeted a fifth
 of their clock's period at each end, 8 ns in shift. The scan shift simulation
-shifted a pattern through all eight chains of the routed netlist of L5 and
-passed. In SO3 mode shift met setup with 5.941 ns of slack (slow corner) and
-hold with 0.034 ns (fast corner).
+shifted a pattern through all eight chains of the routed netlist of L8 and
+passed. In SO6 mode shift met setup with 6.018 ns of slack (slow corner) and
+hold with 0.017 ns (fast corner).
 
 The SRAMs are not on the chains, and their BIST ports are tied off inside
 their wrapper, so the block offers no memory test.
@@ -467,21 +481,21 @@ their wrapper, so the block offers no memory test.
 The following were not analysed for the block, and stay with the chip or are
 open:
 
-- The kit's extra DRC rules and density in sign-off. SO3 ran 590 rules of
-  the kit's DRC deck with no marker, but not the extra rules, and did not
-  check density. Both were run once on L5, in run D2, but they are not part
-  of `make signoff`. D2 found no marker but those of Metal5 and TopMetal2
-  density (section 3.4, and the run record runs/closure.rst).
-- Fill in the timing. SO3 gave the same slacks and clock arrivals as SO2 on
-  L4 without fill, so its extraction does not see the metal fill. The
-  coupling of the fill to the signal wires is therefore not in the timing,
-  the power or the models.
+- The kit's extra DRC rules and density. SO6 ran 590 rules of the kit's DRC
+  deck with no marker, but not the extra rules, and did not check density.
+  Both were run once on L5, in run D2, and never on L8, and they are not
+  part of `make signoff`. D2 found no marker but those of Metal5 and
+  TopMetal2 density (section 3.4, and the run record runs/closure.rst).
+- Fill in the timing. The sign-off extraction does not see the metal fill,
+  since a sign-off run on L5 gave the same slacks and clock arrivals as one
+  on L4 without fill. The coupling of the fill to the signal wires is
+  therefore not in the timing, the power or the models.
 - The SRAMs' layout. DRC and LVS treat the kit's SRAM as a black box.
 - Signal integrity. Timing has no crosstalk delay, and no noise or glitch
   analysis was run.
 - Electromigration. No current, in the signal wires or in the grid, was
-  compared with the kit's limits. The static IR run of SO3 reported at most
-  82 uA in one segment of either grid.
+  compared with the kit's limits. The static IR run of SO6 reported at most
+  99 uA in one segment of either grid.
 - Dynamic IR drop. Only the static drop at the workload's average current was
   analysed.
 - Antennas of the chip's wires into the block's pins. The block's own nets
@@ -490,6 +504,6 @@ open:
 - Capture and test generation. Only mode shift was timed for test. No capture
   mode (test_mode 1, scan_en 0) was timed, the crossings were not searched in
   mode shift, and no test patterns or fault coverage were produced.
-- Extraction corners. The kit's extraction rules are nominal only, so in SO3
+- Extraction corners. The kit's extraction rules are nominal only, so in SO6
   the slow and fast corners take the nominal capacitance scaled by 1.12 and
   0.88.

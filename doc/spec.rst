@@ -319,9 +319,20 @@ took 24 levels and 2.63 ns of the 2.7 ns limit once routed, and at 400 um the
 pixel tree reached 2.72 ns once the read registers were fenced into the
 centre channel, against 1.81 ns at 800 um. The SRAM clock pins are sinks of both trees.
 byp_clk enters at the north-east corner, and its trunk runs down the corridor
-on Metal4 to a split that balances the stage-1 and stage-2 registers. Clock
-gating uses sg13g2_slgcp_1 behind mhb_clock_gate, whose test enable is
-scan_en.
+on Metal4 to a split that balances the stage-1 and stage-2 registers. The
+leaf buffers are sg13g2_buf_2, which drive smaller clusters than the buf_4
+and buf_8 that the tree builder picks by load, for about a quarter less
+clock-tree power at the workload.
+
+Clock gating uses sg13g2_slgcp_1 behind mhb_clock_gate, whose test enable is
+scan_en. A register that holds, or whose value is not read, in most cycles
+is clocked through a gate whose enable the logic already computes: a valid,
+a state, or a character that is not idle. The character pipelines of the
+lane receivers, the deskew unit and the link layer load only when the
+incoming or the held word carries other characters than COM (in the link
+layer, COM, AM or errored ones), so through blanking they hold their last
+idle word, which equals the word they would load. The routed block has 173 clock
+gates.
 
 The block has full scan in eight chains, stitched by placement after global
 placement. Chains 0 to 4 hold link_clk flops, chains 5 and 6 pix_clk flops

@@ -129,7 +129,7 @@ export CLOCK_ROOT_BUFFER      = sg13g2_buf_8
 # Sized by load alone, the leaf buffers were buf_4 and buf_8, whose internal
 # power was half of the clock network's at the workload. buf_2 leaves drive
 # smaller clusters under more leaves, for 2.0 mW less, with link_clk at
-# 1.59 ns of insertion and 0.43 ns of skew at the slow corner (run P2).
+# 1.59 ns of insertion and 0.43 ns of skew at the slow corner (run PW2).
 export CTS_LEAF_BUFFER        = sg13g2_buf_2
 
 # The SRAM inputs need up to 1.03 ns of hold at the slow corner, and the

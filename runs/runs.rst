@@ -30,6 +30,13 @@ B2        5704a1d  GDS              2.399 / 3.025 / 2.123  0    0.052   0       
 L5        bb7fbba  GDS              2.377 / 2.917 / 2.083  0    0.103   0         0     886,302   closure.rst
 SO3       ed10493  sign-off on L5   see closure.rst                                                 closure.rst
 R2        72e8a31  release 1.0      2.377 / 2.917 / 2.083  0    0.103   0         0     886,302   release_1_0.rst
+PW1       09e9818  GDS              2.143 / 2.865 / 2.358  0    0.102   0         0     889,548   power_recovery.rst
+PW2       09e9818  GDS              2.498 / 2.833 / 1.857  0    0.089   0         0     886,215   power_recovery.rst
+PW3a      09e9818  GDS              0.871 / 2.431 / 2.038  0    0.051   0         0     896,905   power_recovery.rst
+PW3       09e9818  GDS              0.666 / 2.414 / 1.923  0    0.087   0         0     896,591   power_recovery.rst
+L6        9e5705f  GDS              0.666 / 2.414 / 1.923  0    0.087   0         0     896,591   power_recovery.rst
+SO4       980f454  sign-off on L6   stopped, see power_recovery.rst                                 power_recovery.rst
+L7        1f4346b  GDS              1.729 / 2.791 / 1.633  0    0.113   0         0     889,310   power_recovery.rst
 ========  =======  ===============  =====================  ===  ======  ========  ====  ========  =========================
 
 S1 and S2 ran on the link layer while it was still being written (the working
@@ -42,6 +49,10 @@ stage. L5 adds decap cells before detailed routing and metal fill. The
 density and extra-rule runs D1 and D2 and the testbench run mutA are in
 closure.rst. R2 is the release run of release 1.0: make signoff, make views
 and a release run of the sign-off command from a clean checkout, with L5's
-DEF exactly. The README quotes R2.
+DEF exactly. PW1 to PW3 were the power-recovery attempts of release 1.1,
+each on the working tree of 09e9818 with the changes that power_recovery.rst
+gives. L6 rebuilt PW3's DEF exactly from the commits that followed. SO4, a
+whole sign-off run on L6, was stopped once three clock gates were taken out
+again for branch coverage, and L7 is the layout of that RTL.
 Synthesis areas are the netlist's logic cells; layout areas are the
 placed standard cells after the tree and repair, fill aside.

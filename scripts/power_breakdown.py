@@ -27,7 +27,7 @@ PORT_DOMAINS = [("tmds_", "pix"), ("pll_", "pix"), ("byp_out", "byp"), ("scan_ou
 SRAM_WRITE_PREFIX = "A_"
 SRAM_READ_PREFIX = "B_"
 
-REPAIR_PREFIXES = ["rebuffer", "hold", "fanout", "split", "wire", "input", "output", "max_length"]
+REPAIR_PREFIXES = ["rebuffer", "hold", "fanout", "load_slew", "max_cap", "split", "wire", "input", "output", "max_length"]
 PHYSICAL_PREFIXES = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna", "sg13g2_tie")
 
 LONG_SPAN_UM = 500.0
@@ -380,7 +380,7 @@ def main():
 
     kinds = collections.OrderedDict((k, [0, 0.0, 0.0, 0.0, 0.0]) for k in [
         "flip-flops", "clock-tree buffers", "clock gates", "SRAMs", "other logic",
-        "repair: rebuffer", "repair: hold", "repair: fanout", "repair: split",
+        "repair: rebuffer", "repair: hold", "repair: fanout", "repair: load_slew", "repair: max_cap", "repair: split",
         "repair: wire", "repair: input", "repair: output", "repair: max_length",
         "fill, decap, antenna, tie"])
     by_unit = collections.defaultdict(lambda: collections.defaultdict(float))
