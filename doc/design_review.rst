@@ -18,7 +18,7 @@ result in the last whole sign-off run. Bench runs are named by their plusargs
 ==============================
 
 The findings are listed in the table below, with what covers each and its
-result in the release run R2 (release 1.0, layout L5).
+result in the release run R3 (release 1.1, layout L8).
 
 ====  ====================================================  ========  ====================================================  ==============================  ===========
 No.   Failing case                                          Severity  Fix                                                   Covered by                      Result
@@ -74,8 +74,8 @@ by test=config).
 
 The second read worked six cases through the plan. Each held for the plan as
 it then stood, and each fix below is in the interface specification. The
-table gives what covers each case and its result in the release run R2
-(release 1.0, layout L5).
+table gives what covers each case and its result in the release run R3
+(release 1.1, layout L8).
 
 ====  ====================================================  ========  ====================================================  ==============================  ===========
 No.   Failing case                                          Severity  Fix                                                   Covered by                      Result
@@ -102,28 +102,31 @@ S6    a pixel reset with the toggle already at 0 gives the  high      64 pixel c
 4 Results in the release run
 ============================
 
-R2 rebuilt layout L5 from a clean checkout of release 1.0 and repeated the
-whole sign-off twice, the second time as a release run, with the same
-results as the sign-off run SO3 on L5. A bench run passed in R2 when it
+R3 rebuilt layout L8 from a clean checkout of release 1.1 and ran the whole
+sign-off twice, once inside make signoff and once as a release run, with
+the results of the sign-off run SO6 on L8. A bench run passed in R3 when it
 passed on the RTL (the sign-off bench check) and on both the synthesized
-and the routed netlist, each from four start states (the gate-level check). The assertion in mhb_link_rx, that at
-most four pixels complete in one link clock, is evaluated in every bench run
-on the RTL, and a failing assertion stops the run. The workload measured
-1,000 line-buffer words in 1,000 link clocks against the required 1,000.
+and the routed netlist, each from four start states (the gate-level check).
+The assertion in mhb_link_rx, that at most four pixels complete in one link
+clock, is evaluated in every bench run on the RTL, and a failing assertion
+stops the run. The workload measured 1,000 line-buffer words in 1,000 link
+clocks against the required 1,000. The testbench is that of release 1.0,
+unchanged.
 
-The layout checks of R9 and R10 ran on R2's layout, which equals L5. The project's rule check on the
-routed DEF missed none of its four rules, with all 764 Metal1 rails reaching
-TopMetal1 and all 1,332 reserved Metal5 tracks empty, and the metal fill
-leaves Metal5 untouched. R2's grid check found every supply shape
-connected, and its LVS found no open and no short. The floorplan check on
-the placed DEF, from which L5 was routed, found both bypass stages fenced
-into the 250 um ends of the corridor. In R2 the bypass ports met their
-budgets at every corner, and the worst of them is byp_out_data[111] with
-2.182 ns of output setup slack at the slow corner.
+The layout checks of R9 and R10 ran on R3's layout, which equals L8. The
+project's rule check on the routed DEF missed none of its four rules, with
+all 764 Metal1 rails reaching TopMetal1 and all 1,332 reserved Metal5 tracks
+empty, and the metal fill leaves Metal5 untouched. R3's grid check found
+every supply shape connected, and its LVS found no open and no short. The
+floorplan check on the placed DEF, from which L8 was routed, found both
+bypass stages fenced into the 250 um ends of the corridor. In R3 the bypass
+ports met their budgets at every corner, and the worst of them is
+byp_out_valid with 1.988 ns of output setup slack at the slow corner.
 
 R11 is covered by no check. The first synthesis record in runs/ gives the
 recalibrated estimates and the planned size corrected to 29,000 logic cells,
-and R2 counted 28,752 logic cells.
+and R3 counted 29,513 logic cells.
 
-L5 adds decap cells and metal fill to layout L4, on which the results were
-the same in the sign-off run SO2 and the clean-checkout run R1.
+Release 1.0's release run R2 on layout L5 gave the same results for every
+finding (runs/release_1_0.rst). L8 adds clock gates at the source and the
+other power changes of runs/power_recovery.rst to L5's design.

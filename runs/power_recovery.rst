@@ -224,3 +224,19 @@ into an SRAM, whose 0.355 ns hold time binds, as in release 1.0.
 The recorded figures in runs/signoff.csv come from SO7, a run of the checks
 that give them (bench, size, placement, routing, power, slack, constrained
 and exceptions) on L8 with --record.
+
+6 Not tried
+===========
+
+The goal was met by the third attempt, so these were left out:
+
+- Downsizing cells with more drive than their paths need (the repair's
+  power recovery). Logic other than registers, tree and repair buffers
+  takes 2.5 mW on L8, so little is left there.
+- A smaller hold margin than the 0.15 ns of HOLD_SLACK_MARGIN. The hold
+  buffers take 0.39 mW, and the smallest hold slack of L8 is 0.017 ns at an
+  SRAM data pin, so the margin stays.
+- Clock gates on the lanes' raw stream registers (word_q, tail_q, window_q,
+  shifted_q), the bypass pipeline's data stages beyond their valid gates,
+  and the synchronizers. Their data changes in most cycles, or they must
+  sample in every cycle.

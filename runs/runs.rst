@@ -37,6 +37,10 @@ PW3       09e9818  GDS              0.666 / 2.414 / 1.923  0    0.087   0       
 L6        9e5705f  GDS              0.666 / 2.414 / 1.923  0    0.087   0         0     896,591   power_recovery.rst
 SO4       980f454  sign-off on L6   stopped, see power_recovery.rst                                 power_recovery.rst
 L7        1f4346b  GDS              1.729 / 2.791 / 1.633  0    0.113   0         0     889,310   power_recovery.rst
+L8        3cfb19a  GDS, trunk ECO   1.728 / 2.791 / 1.633  0    0.113   0         0     889,310   power_recovery.rst
+SO6       584e4f0  sign-off on L8   see power_recovery.rst                                          power_recovery.rst
+SO7       d756be8  record on L8     see power_recovery.rst                                          power_recovery.rst
+R3        9791f9e  release 1.1      1.728 / 2.791 / 1.633  0    0.113   0         0     889,310   release_1_1.rst
 ========  =======  ===============  =====================  ===  ======  ========  ====  ========  =========================
 
 S1 and S2 ran on the link layer while it was still being written (the working
@@ -53,6 +57,11 @@ DEF exactly. PW1 to PW3 were the power-recovery attempts of release 1.1,
 each on the working tree of 09e9818 with the changes that power_recovery.rst
 gives. L6 rebuilt PW3's DEF exactly from the commits that followed. SO4, a
 whole sign-off run on L6, was stopped once three clock gates were taken out
-again for branch coverage, and L7 is the layout of that RTL.
+again for branch coverage, and L7 is the layout of that RTL. L8 adds the
+ECO stage that routes again the clock trunks reaching a pin on a long jog.
+SO6 was the whole sign-off run on L8, and SO7 the run of the recorded
+figures' checks with --record. R3 is the release run of release 1.1: make
+signoff and a release run of the sign-off command from a clean checkout,
+with L8's DEF exactly. The README quotes R3.
 Synthesis areas are the netlist's logic cells; layout areas are the
 placed standard cells after the tree and repair, fill aside.
