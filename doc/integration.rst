@@ -311,7 +311,7 @@ byp_clk   fast    244        0          0.583   0.492     0.091   0.544
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C). The two measures use different extractions. The clock check
 extracts the final database with its metal fill, which the sign-off
-extraction does not see (section 11). Every sign-off mean lies between the
+extraction does not see (section 12). Every sign-off mean lies between the
 clock check's earliest and latest arrivals, except that of link_clk at the
 fast corner, which lies about 0.005 ns above the latest. The cause was not
 traced. In SO6 the registers behind the ports lie within 0.069 ns
@@ -475,7 +475,38 @@ hold with 0.017 ns (fast corner).
 The SRAMs are not on the chains, and their BIST ports are tied off inside
 their wrapper, so the block offers no memory test.
 
-11 Not analysed at this level
+11 Spare cells
+==============
+
+The block carries spare modules in its base layers for fixes in metal and
+via layers alone. The plan is in the block specification, section 9 (spare
+cells); in short:
+
+- Module: two sg13g2_nand2_1, two sg13g2_nor2_1, two sg13g2_inv_1, one
+  sg13g2_a21oi_1, one sg13g2_mux2_2, one sg13g2_xor2_1, one sg13g2_buf_4 and
+  one sg13g2_sdfrbpq_1, with one sg13g2_tiehi and two sg13g2_tielo of its
+  own: fourteen cells, for a fix of one to three registers and a few tens of
+  gates.
+- Spread: every register lies within 200 um (Manhattan) of the centre of a
+  module of its own clock domain.
+- Names: spare_<domain>_<module>_<kind>_<n>, with domain link, pix or byp,
+  the module's number in two digits, the kind (nand2, nor2, inv, a21oi, mux2,
+  xor2, buf, sdfrbpq, tiehi, tielo) and the cell's number within the module.
+  The tie nets are spare_<domain>_<module>_tie<hi|lo>_<n>_net.
+- State: inputs tied to the module's ties (the flop's RESET_B high; its CLK,
+  D, SCD and SCE low), outputs open. Gates, ties and tie nets are dont_touch;
+  the flop is not, and it is on no scan chain and no clock tree.
+
+A fix connects a spare by cutting its input from the tie net and routing
+the new nets; the tie cells stay, so the base layers do not change. A spare
+flop used in a fix takes its domain's clock from the nearest leaf net of the
+tree and its reset from the domain's reset net, and it stays off the scan
+chains unless the fix also restitches one.
+
+The inventory of the released layout, by kind, region and domain, with the
+largest register distance found, is given below once the layout is built.
+
+12 Not analysed at this level
 =============================
 
 The following were not analysed for the block, and stay with the chip or are

@@ -288,6 +288,76 @@ Metal2 or Metal4, so that every Metal5 landing falls between reserved tracks
 and every rail reaches TopMetal1. TopMetal2 belongs to the chip. Static IR
 drop is at most 3% on each rail.
 
+Spare cells
+-----------
+
+The layout carries spare modules in the base layers, so that a small
+functional or timing fix found after the masks are made changes only metal
+and via layers. A module is fourteen cells, all of masters that the netlist
+already uses:
+
+=================  =====  ===================================================
+Master             Count  Use in a fix
+=================  =====  ===================================================
+sg13g2_nand2_1     2      any two-input function, with the inverters
+sg13g2_nor2_1      2      any two-input function, with the inverters
+sg13g2_inv_1       2      polarity, or a small delay
+sg13g2_a21oi_1     1      and-or-invert, a gated select or enable
+sg13g2_mux2_2      1      a select, or a hold path for a register
+sg13g2_xor2_1      1      parity, compare or an inverted control
+sg13g2_buf_4       1      a long or heavy net, or a hold delay
+sg13g2_sdfrbpq_1   1      a register, the design's scan flop with reset
+sg13g2_tiehi       1      ties of the module's inputs
+sg13g2_tielo       2      ties of the module's inputs
+=================  =====  ===================================================
+
+The mix is sized for a fix of one to three registers and a few tens of gates
+in any unit: such a fix draws on the two or three modules nearest the logic
+that it changes, and every register of the design has a module of its own
+clock within 200 um (Manhattan distance, to the mean position of the
+module's cells).
+
+Count and spread. Modules are placed over the standard-cell area of each
+clock domain, where its registers are: link_clk over the north band, the
+centre channel and the link logic that reaches into the south band;
+pix_clk over the south band and the read registers in the centre channel;
+byp_clk over the two ends of the bypass corridor and its reset synchronizer.
+The count per domain follows from the distance rule over the domain's
+registers, and so from the domain's logic. A trial insertion on the placement
+of release 1.1 needed 39 link, 18 pixel and 3 bypass modules, 60 in all or
+840 cells, 2.8% of the logic cells (660 gates and flops without the ties,
+2.2%). The count of the layout, by region, and the largest distance found are
+given in the block's run records and the integration notes.
+
+Names and ties. Every spare cell's name starts with spare_, then the domain,
+the module's number, the cell's kind and its number in the module:
+spare_link_07_nand2_1 is the second NAND of link module 7. Each
+module has its own tie cells, each tie driving at most eight pins (the
+constraints' fanout limit). The flop's reset pin is tied high and its clock,
+data, scan data and scan enable pins low, so its clock is low, its reset
+inactive and its scan enable off; the gates' inputs fill the high tie and then
+go low. Outputs are left open. The gates, the ties and the tie nets are
+dont_touch. The spare flop is not dont_touch, since the tree builder stops on
+a dont_touch flop, and it is on no scan chain and no clock tree: it is put in
+after the chains are stitched and its clock pin is tied.
+
+Placement. flow/spare_cells.tcl puts the modules in after global placement.
+It finds each domain's registers by clock query, counts them in 10 um buckets,
+and covers them greedily with modules centred on registers of the domain, 10
+um inside the distance for legalization. A module whose centre falls in a
+placement region (the bypass stages, the read-register fences) joins that
+region. Legalization then places the spares with the rest. The padding rule
+of section 10 applies by master, so the spare flop, the only spare with five
+or more signal pins, gets its site on each side, and the project's rule check
+counts the padded spares.
+
+The spare check (scripts/check_spares.tcl, make spare-check) reads the
+database after placement, the clock tree, routing and fill, and compares it
+with the plan that the insertion wrote: every planned spare present, of its
+master and with its dont_touch flag, every module with the full mix, every
+input tied by its own module's ties, no output or pin reaching other logic or
+a clock net, and every register within the distance.
+
 10 Manufacturability rules
 ==========================
 
