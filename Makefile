@@ -72,7 +72,7 @@ STAGE_DIGESTS := $(shell $(PYTHON) scripts/stage_digest.py flow/config.mk \
   --stage floorplan @ "@Netlist, constraints and libraries" @Floorplan "@Power grid" \
                     flow/setup_rules.tcl flow/floorplan_size.tcl flow/floorplan.tcl flow/scan_swap.tcl \
                     flow/make_tracks.tcl flow/fastroute.tcl flow/pdn.tcl flow/pdn_stacks.tcl flow/reserved_tracks.tcl \
-  --stage place     @Placement flow/padding.tcl flow/scan_stitch.tcl \
+  --stage place     @Placement flow/padding.tcl flow/scan_stitch.tcl flow/global_place_post.tcl flow/spare_cells.tcl \
   --stage cts       "@Clock tree and repair" flow/cts.tcl \
   --stage grt       @Routing flow/global_route.tcl tools/clock_trunks.tcl \
   --stage route     flow/decap.tcl \
@@ -251,6 +251,27 @@ clock-check:
 	  SLOW_LIBS="$(SLOW_LIBS)" TYP_LIBS="$(TYP_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
 	  REPORT=$(FINAL_DIR)/clocks.rpt $(LAYOUT_RUN) scripts/check_clocks.tcl
 
+# Spare cells of each stage's database against the plan that the insertion
+# wrote: by kind, ties, connections, regions and register distances. A
+# missing database fails its stage.
+SPARE_STAGES ?= 3_place 4_cts 5_route 6_final
+SPARE_PLAN   := $(FLOW_RESULTS)/spare_plan.txt
+flow_setting  = $(shell $(PYTHON) -c 'import sys; sys.path.insert(0, "scripts"); \
+                  from check_floorplan import Settings; print(Settings("flow/config.mk")[sys.argv[1]])' $(1))
+
+.PHONY: spare-check
+spare-check:
+	mkdir -p $(FINAL_DIR)
+	status=0; \
+	for stage in $(SPARE_STAGES); do \
+	  DATABASE=$(FLOW_RESULTS)/$$stage.odb SDC=$(FLOW_RESULTS)/$$stage.sdc PLAN=$(SPARE_PLAN) \
+	    MODULE="$(call flow_setting,SPARE_MODULE)" DISTANCE="$(call flow_setting,SPARE_DISTANCE)" LIBS="$(SLOW_LIBS)" \
+	    STAGE=$$stage REPORT=$(FINAL_DIR)/spares_$$stage.rpt \
+	    $(LAYOUT_RUN) scripts/check_spares.tcl > $(FINAL_DIR)/spares_$$stage.log 2>&1 || status=1; \
+	  grep -h "^spare-check" $(FINAL_DIR)/spares_$$stage.log || { echo "spare-check $$stage: FAIL (no verdict)"; status=1; }; \
+	done; \
+	exit $$status
+
 # Pictures are drawn by openroad from the final DEF
 layout-images:
 	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$$(command -v openroad) \
@@ -273,7 +294,7 @@ signoff: layout
 	$(MAKE) views
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v
 	$(MAKE) xcheck xcheck-netlist XCHECK_NETLIST=$(FINAL_DIR)/$(TOP).v
-	$(MAKE) rules-check clock-check abstract-check
+	$(MAKE) rules-check clock-check abstract-check spare-check
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(MAKE) model-check
 
@@ -317,6 +338,7 @@ ci:
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) scan-shift
+	$(MAKE) spare-check SPARE_STAGES=3_place
 	$(MAKE) flow-check
 	$(MAKE) equiv
 	$(MAKE) early

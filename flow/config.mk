@@ -94,8 +94,21 @@ export SCAN_CHAINS                        = link_clk 5 pix_clk 2 byp_clk 1
 export SCAN_SYNC_FIRST_STAGE              = *sync_stage_reg?0?* *sync_stage?0?*
 export SCAN_STRIP_HEIGHT                  = 60
 
+# Spare modules for fixes in metal alone (doc/spec.rst, section 9): each has
+# the mix below with its own ties, at most SPARE_TIE_LOADS pins on a tie (the
+# constraints' fanout limit), and every register lies within SPARE_DISTANCE
+# um of a module of its own clock. The insertion aims SPARE_SPREAD um inside
+# that distance, for legalization, and counts registers in buckets of
+# SPARE_BUCKET um (flow/spare_cells.tcl).
+export SPARE_MODULE                       = sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_a21oi_1 1 sg13g2_mux2_2 1 sg13g2_xor2_1 1 sg13g2_buf_4 1 sg13g2_sdfrbpq_1 1
+export SPARE_CLOCKS                       = link_clk pix_clk byp_clk
+export SPARE_DISTANCE                     = 200
+export SPARE_SPREAD                       = 20
+export SPARE_BUCKET                       = 10
+export SPARE_TIE_LOADS                    = 8
+
 export PRE_GLOBAL_PLACE_TCL               = $(FLOW_DIR)/padding.tcl
-export POST_GLOBAL_PLACE_TCL              = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL              = $(FLOW_DIR)/global_place_post.tcl
 export PRE_RESIZE_TCL                     = $(FLOW_DIR)/padding.tcl
 export PRE_DETAIL_PLACE_TCL               = $(FLOW_DIR)/padding.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL   = $(FLOW_DIR)/padding.tcl

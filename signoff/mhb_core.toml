@@ -209,6 +209,16 @@ command = "make -s clock-check"
 says    = "check_clocks: FAIL"
 needs   = ["build/flow/results/ihp-sg13g2/mhb_core/base/6_final.odb"]
 
+# Spare cells of the final database against their plan
+[[fault]]
+name    = "spare_removed"
+build   = "make -s fault-spare-removed"
+command = "make -s spare-check SPARE_STAGES=6_final"
+says    = "is missing"
+needs   = ["build/flow/results/ihp-sg13g2/mhb_core/base/6_final.odb",
+           "build/flow/results/ihp-sg13g2/mhb_core/base/6_final.sdc",
+           "build/flow/results/ihp-sg13g2/mhb_core/base/spare_plan.txt"]
+
 # Floorplan and scan targets on the placed DEF
 [[fault]]
 name    = "floorplan_macro_turned"
