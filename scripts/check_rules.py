@@ -253,14 +253,20 @@ def check_padding(design, masters):
                                                    component["master"] in padded))
     misses = []
     pairs = 0
+    spare_pairs = 0
+    spares = sum(1 for name, component in design["components"].items()
+                 if plain(name).startswith("spare_") and component["master"] in padded)
     for cells in rows.values():
         cells.sort()
         for left, right in zip(cells, cells[1:]):
             if left[3] or right[3]:
                 pairs += 1
+                if any(cell[3] and plain(cell[2]).startswith("spare_") for cell in (left, right)):
+                    spare_pairs += 1
                 if right[0] - left[1] < PAD_SITES * site - 1e-6:
                     misses.append(f"{plain(left[2])} and {plain(right[2])} {right[0] - left[1]:.2f} um apart")
-    return len(misses), shown(misses), f"{len(padded)} masters padded, {pairs} neighbours of padded cells"
+    return len(misses), shown(misses), (f"{len(padded)} masters padded, {pairs} neighbours of padded cells; "
+                                        f"{spares} padded spare cells with {spare_pairs} neighbours")
 
 
 def reserved_tracks(design):

@@ -21,6 +21,10 @@ ERROR = re.compile(r"^\[ERROR|^Error:|^ERROR:")
 # check_setup: "Warning: There are 3 unconstrained endpoints." and its kin
 SETUP = re.compile(r"^Warning: There (?:is|are) (\d+) (.+?)\.?$")
 FINDING = re.compile(r"^FINDING (\w+): (.*)$")
+# Spare flops have their clock pins tied low by design (doc/spec.rst, spare
+# cells): only their clock pins may be unclocked.
+UNCLOCKED = "unclocked register/latch pins"
+SPARE_CLOCK_PIN = re.compile(r"^spare_\w+_sdfrbpq_\d+/CLK$")
 
 # Stage logs that must exist once the flow has placed the design
 STAGE_LOGS = ["2_1_floorplan.log", "3_3_place_gp.log"]
@@ -33,8 +37,12 @@ def read_checks(path, misses):
     seen = set()
     done = False
     section = None
-    for number, line in enumerate(path.read_text(errors="replace").splitlines(), 1):
+    lines = path.read_text(errors="replace").splitlines()
+    listed = set()
+    for number, line in enumerate(lines, 1):
         place = f"{path.name}:{number}"
+        if number in listed:
+            continue
         if line.startswith("SECTION "):
             section = line.split()[1]
             seen.add(section)
@@ -44,6 +52,24 @@ def read_checks(path, misses):
             misses.append(f"{place}: constraint names nothing: {line.strip()}")
         elif ERROR.search(line):
             misses.append(f"{place}: {line.strip()}")
+        elif (match := SETUP.match(line)) and section == "constraints" and match.group(2) == UNCLOCKED:
+            # The pins follow, indented, one a line.
+            count = int(match.group(1))
+            pins = []
+            for index in range(number, min(number + count, len(lines))):
+                if not lines[index].startswith("  "):
+                    break
+                pins.append(lines[index].strip())
+                listed.add(index + 1)
+            others = [pin for pin in pins if not SPARE_CLOCK_PIN.match(pin)]
+            if len(pins) != count:
+                misses.append(f"{place}: check_setup: {count} {UNCLOCKED}, but {len(pins)} listed")
+            for pin in others[:10]:
+                misses.append(f"{place}: check_setup: unclocked pin {pin}, not a spare flop's clock")
+            if len(others) > 10:
+                misses.append(f"{place}: check_setup: {len(others) - 10} more unclocked pins")
+            print(f"FLOW CHECK NOTE {place}: {len(pins) - len(others)} spare flops' clock pins, tied low, "
+                  f"are unclocked")
         elif (match := SETUP.match(line)) and section == "constraints":
             misses.append(f"{place}: check_setup: {match.group(1)} {match.group(2)}")
         elif match := FINDING.match(line):

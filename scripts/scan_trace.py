@@ -564,6 +564,8 @@ def main():
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--spare-prefix", default="spare_",
+                        help="name prefix of spare flops, which stay off the chains with every input tied")
     parser.add_argument("--json", required=True)
     parser.add_argument("--header", required=True)
     arguments = parser.parse_args()
@@ -605,7 +607,19 @@ def main():
     on_chain = {flop for chain in chains for flop in chain["flops"]}
     loose = []
     plain = defaultdict(int)
+    spares = 0
     for name, (cell, connections) in graph.pins.items():
+        if cell.scan is not None and arguments.spare_prefix and name.startswith(arguments.spare_prefix):
+            # A spare flop: on no chain, its scan enable and clock tied low.
+            spares += 1
+            if name in on_chain:
+                misses.append(f"{name}: spare flop on a chain")
+            for role, pin in (("scan enable", cell.scan["scan_enable"]), ("clock", cell.clock_pin)):
+                kind, source, inverted, _ = graph.source(connections.get(pin, "open"))
+                if kind != "constant" or (source == "1") == (not inverted):
+                    misses.append(f"{name}: spare flop's {role} comes from {kind} {source}"
+                                  f"{' inverted' if inverted else ''}, not a tie low")
+            continue
         if cell.scan is not None:
             if name not in on_chain:
                 loose.append(name)
@@ -641,7 +655,7 @@ def main():
               f"{chain['inverted']:>3}  {first:<48} {last}{state}")
     total = sum(chain["length"] for chain in chains)
     scan_total = sum(1 for cell, _ in graph.pins.values() if cell.scan is not None)
-    print(f"scan flops: {scan_total} in the netlist, {total} on chains; "
+    print(f"scan flops: {scan_total} in the netlist, {total} on chains, {spares} spare flops off the chains; "
           f"clock gates: {len(gates)}, {len(gates_seen)} on chain clocks")
     for cell_name, count in sorted(plain.items()):
         misses.append(f"{count} sequential cells without scan ({cell_name})")
