@@ -1,5 +1,5 @@
 # ============================================================================
-# route_images.tcl : pictures of the routed block and its clock trees
+# route_images.tcl : pictures of the routed block, its clock trees and spares
 # ============================================================================
 
 # Run in openroad with QT_QPA_PLATFORM=offscreen, on the final DEF, since
@@ -78,6 +78,18 @@ proc pictures { } {
   }
   gui::clear_selections
   save_image -resolution [expr { $height / 1000 }] $::env(REPORTS_DIR)/6_clock_trees.png
+
+  # Spare modules, one colour a domain, over the standard cells and macros
+  gui::clear_highlights -1
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Instances/StdCells/*" visible true
+  set group 0
+  foreach domain {link pix byp} {
+    select -type Inst -name spare_${domain}_* -highlight $group
+    incr group
+  }
+  gui::clear_selections
+  save_image -resolution [expr { $height / 1000 }] $::env(REPORTS_DIR)/6_spares.png
 }
 
 gui::show pictures false
