@@ -14,7 +14,18 @@ if { [llength $names] == 0 } {
   exit 1
 }
 set inst [$block findInst [lindex $names 0]]
+# The tie nets are dont_touch too: free them for the removal, then hold them again.
+set nets {}
+foreach iterm [$inst getITerms] {
+  if { [$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch] } {
+    lappend nets [$iterm getNet]
+    [$iterm getNet] setDoNotTouch 0
+  }
+}
 $inst setDoNotTouch 0
 odb::dbInst_destroy $inst
+foreach net $nets {
+  $net setDoNotTouch 1
+}
 write_db $::env(DATABASE)
 puts "spare_removed: [lindex $names 0] removed"
