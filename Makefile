@@ -298,6 +298,20 @@ signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(MAKE) model-check
 
+# The kit's density rules and extra DRC rules on the final GDS, from a copy
+# of the sign-off configuration with both switched on. They stay out of make
+# signoff (runs/closure.rst, section 5.4); about 90 minutes at four threads.
+DRC_EXTRA_CONFIG := $(BUILD)/drc_extra/$(TOP)_drc_extra.toml
+DRC_EXTRA_OUT    := $(BUILD)/signoff/$(TOP).drc_extra
+
+.PHONY: drc-extra
+drc-extra:
+	mkdir -p $(dir $(DRC_EXTRA_CONFIG))
+	grep -q '^extra_rules = false$$' $(SIGNOFF_CONFIG)
+	sed 's/^extra_rules = false$$/extra_rules = true\ndensity = true/' $(SIGNOFF_CONFIG) > $(DRC_EXTRA_CONFIG)
+	signoff validate $(DRC_EXTRA_CONFIG)
+	signoff run $(DRC_EXTRA_CONFIG) --only drc --out $(DRC_EXTRA_OUT) -j $(THREADS) 2>&1 | tee $(BUILD)/drc_extra/run.log
+
 # Workload power by unit, domain and kind, from a whole sign-off run and the
 # layout it read
 POWER_RUN   ?= $(BUILD)/signoff/$(TOP)
