@@ -324,10 +324,29 @@ pix_clk over the south band and the read registers in the centre channel;
 byp_clk over the two ends of the bypass corridor and its reset synchronizer.
 The count per domain follows from the distance rule over the domain's
 registers, and so from the domain's logic. A trial insertion on the placement
-of release 1.1 needed 39 link, 18 pixel and 3 bypass modules, 60 in all or
-840 cells, 2.8% of the logic cells (660 gates and flops without the ties,
-2.2%). The count of the layout, by region, and the largest distance found are
-given in the block's run records and the integration notes.
+of release 1.1, before any layout, needed 39 link, 18 pixel and 3 bypass
+modules (60, or 840 cells) with the modules aimed 10 um inside the distance;
+in layout that left one register 201.3 um from its module after
+legalization, so the modules are aimed 20 um inside. Layout L9 has 44 link,
+19 pixel and 3 bypass modules: 66 modules, 924 cells, 3.1% of the 29,513
+logic cells (726 gates and flops without the ties, 2.5%). The distance rule
+needs this count, a little above 3% with the ties, and the rule is kept.
+Largest distance in L9: 189.5 um (link), 180.1 um (pixel), 167.3 um (bypass),
+after routing and fill.
+
+=========================  =========  ========  ========
+Region                     link_clk   pix_clk   byp_clk
+=========================  =========  ========  ========
+North band                 23         0         1
+Centre and row channels    13         4         0
+South band                 8          15        0
+Bypass corridor            0          0         2
+=========================  =========  ========  ========
+
+The north band's bypass module sits at the west edge beside the bypass reset
+synchronizer. The link modules of the south band cover link registers that
+placement put there beside the pixel logic that reads them, most of them in
+the register file and the configuration transfer unit.
 
 Names and ties. Every spare cell's name starts with spare_, then the domain,
 the module's number, the cell's kind and its number in the module:
@@ -343,8 +362,8 @@ after the chains are stitched and its clock pin is tied.
 
 Placement. flow/spare_cells.tcl puts the modules in after global placement.
 It finds each domain's registers by clock query, counts them in 10 um buckets,
-and covers them greedily with modules centred on registers of the domain, 10
-um inside the distance for legalization. A module whose centre falls in a
+and covers them greedily with modules centred on buckets that hold registers
+of the domain, 20 um inside the distance for legalization. A module whose centre falls in a
 placement region (the bypass stages, the read-register fences) joins that
 region. Legalization then places the spares with the rest. The padding rule
 of section 10 applies by master, so the spare flop, the only spare with five

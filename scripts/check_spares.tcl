@@ -251,6 +251,7 @@ dict for {name inst} $found {
     [list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]]
 }
 set regions [dict create]
+set module_rows {}
 foreach module $module_list {
   if { ![dict exists $sums $module] } {
     continue
@@ -267,6 +268,8 @@ foreach module $module_list {
   dict lappend centres [dict get $domain_of $module] [list $cx $cy $module]
   if { $macro_east ne "" } {
     dict incr regions "[region $cx $cy]|[dict get $domain_of $module]"
+    lappend module_rows [list $module [dict get $domain_of $module] [expr { $cx / $dbu }] [expr { $cy / $dbu }] \
+                          $count [region $cx $cy]]
   }
 }
 
@@ -319,6 +322,7 @@ foreach clock [lsort -unique [dict values $domain_of]] {
 set report [open $::env(REPORT) w]
 foreach channel [list stdout $report] {
   puts $channel "# Spare cells of $stage, [file tail $::env(DATABASE)], against [file tail $::env(PLAN)]"
+  puts $channel "# Written by scripts/check_spares.tcl (make spare-check); module centres are the mean of the cells' centres, in um from the die's origin"
   puts $channel [format "modules %d, cells %d of %d planned" [llength $module_list] [dict size $found] [dict size $plan]]
   puts $channel [format "%-10s %6s" kind cells]
   foreach kind [lsort [dict keys $by_kind]] {
@@ -333,6 +337,12 @@ foreach channel [list stdout $report] {
   foreach row $distance_rows {
     lassign $row clock modules registers worst name
     puts $channel [format "%-9s %7d %9d %13.1f  %s" $clock $modules $registers $worst $name]
+  }
+  if { $channel eq $report } {
+    puts $channel [format "%-14s %-9s %9s %9s %6s  %s" module clock x_um y_um cells region]
+    foreach row $module_rows {
+      puts $channel [format "%-14s %-9s %9.1f %9.1f %6d  %s" {*}$row]
+    }
   }
   foreach text [lrange $misses 0 49] {
     puts $channel "MISS $text"
