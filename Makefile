@@ -268,6 +268,7 @@ spare-check:
 	    MODULE="$(call flow_setting,SPARE_MODULE)" DISTANCE="$(call flow_setting,SPARE_DISTANCE)" LIBS="$(SLOW_LIBS)" \
 	    STAGE=$$stage REPORT=$(FINAL_DIR)/spares_$$stage.rpt \
 	    $(LAYOUT_RUN) scripts/check_spares.tcl > $(FINAL_DIR)/spares_$$stage.log 2>&1 || status=1; \
+	  grep -h "^MISS" $(FINAL_DIR)/spares_$$stage.log || true; \
 	  grep -h "^spare-check" $(FINAL_DIR)/spares_$$stage.log || { echo "spare-check $$stage: FAIL (no verdict)"; status=1; }; \
 	done; \
 	exit $$status

@@ -34,6 +34,7 @@ PIN_SIDES = [
 
 # Pins a clock path passes through, in order of preference
 CLOCK_THROUGH = ("CLK", "A", "I")
+SPARE_PREFIX = "spare_"         # spare cells, flow/spare_cells.tcl
 
 
 class CannotRun(Exception):
@@ -441,7 +442,12 @@ def checks_scan(checks, settings, design, masters):
         return None
 
     scan_masters = {name for name, master in masters.items() if "SCD" in master["pins"] and "SCE" in master["pins"]}
-    scan_flops = {name for name, c in components.items() if c["master"] in scan_masters}
+    all_scan_flops = {name for name, c in components.items() if c["master"] in scan_masters}
+    # Spare flops (names from SPARE_PREFIX, put in after the chains are
+    # stitched) are counted apart and must stay in no chain.
+    spare_prefix = SPARE_PREFIX
+    spare_flops = {name for name in all_scan_flops if plain(name).startswith(spare_prefix)}
+    scan_flops = all_scan_flops - spare_flops
 
     plan = setting(settings, "SCAN_CHAINS").split()
     chain_clock = []
@@ -458,7 +464,7 @@ def checks_scan(checks, settings, design, masters):
                 for owner, pin in pins_of_net.get(current, []):
                     if owner == "PIN" and pin.startswith("scan_out["):
                         found.append(("PIN", pin))
-                    elif owner in scan_flops and pin == "SCD":
+                    elif owner in all_scan_flops and pin == "SCD":
                         found.append((owner, pin))
                     elif owner != "PIN" and direction(owner, pin) == "INPUT" and inputs_of(owner) == [pin]:
                         for output, info in masters[components[owner]["master"]]["pins"].items():
@@ -491,6 +497,8 @@ def checks_scan(checks, settings, design, masters):
             if owner in visited:
                 misses.append(f"chain {chain} revisits {plain(owner)}")
                 break
+            if owner in spare_flops:
+                misses.append(f"chain {chain} holds the spare flop {plain(owner)}")
             visited.add(owner)
             flops.append(owner)
             net = net_of.get((owner, "Q"))
@@ -503,8 +511,8 @@ def checks_scan(checks, settings, design, masters):
         if flops and any(p.fullmatch(plain(flops[-1])) for p in sync_patterns):
             misses.append(f"chain {chain} ends on a synchronizer's first stage, {plain(flops[-1])}")
 
-    if len(visited) != len(scan_flops):
-        misses.append(f"{len(scan_flops) - len(visited)} scan flops in no chain")
+    if scan_flops - visited:
+        misses.append(f"{len(scan_flops - visited)} scan flops in no chain")
     plain_flops = [name for name, c in components.items()
                    if {"D", "CLK"} <= set(masters[c["master"]]["pins"]) and c["master"] not in scan_masters]
     if plain_flops:
@@ -515,7 +523,8 @@ def checks_scan(checks, settings, design, masters):
             misses.append(f"{clock} chains unbalanced: {domain}")
     figure = ", ".join(f"{c}:{chain_clock[c]}:{lengths[c]}" for c in sorted(lengths))
     checks.record("scan chains", not misses and len(chain_clock) == 8,
-                  "; ".join(misses[:6]) if misses else f"8 chains (chain:clock:flops) {figure}")
+                  "; ".join(misses[:6]) if misses
+                  else f"8 chains (chain:clock:flops) {figure}; {len(spare_flops)} spare flops in none")
 
 
 def main():
