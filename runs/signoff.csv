@@ -1,16 +1,16 @@
 name,figure,value
 mhb_core,bench_cycles,32812
 mhb_core,bench_lb_words_per_kcycle,1000
-mhb_core,cell_area_um2,889310
+mhb_core,cell_area_um2,914790
 mhb_core,core_area_um2,3.92548e+06
 mhb_core,die_area_um2,4.01078e+06
 mhb_core,excepted_endpoints,4758
 mhb_core,exceptions,14
-mhb_core,hold_slack_ns,0.016591
+mhb_core,hold_slack_ns,0.065932
 mhb_core,max_delays_ns,68.535
 mhb_core,period_ns,8.333
-mhb_core,power_mw,27.0407
-mhb_core,setup_slack_ns,1.51394
+mhb_core,power_mw,27.6437
+mhb_core,setup_slack_ns,1.5693
 mhb_core,synth_cells,31227
 mhb_core,timed_endpoints,40897
-mhb_core,wire_length_um,2.93226e+06
+mhb_core,wire_length_um,2.98484e+06
