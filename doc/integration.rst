@@ -13,22 +13,25 @@ registers and protocols are defined in the interface specification, and its
 structure and budgets in the block specification. These notes give what the
 chip needs to place, connect, clock, power and test the block.
 
-These notes describe release 1.1, at the release commit given in the README.
-Release 1.1 lowers the power at the workload from 35.28 to 27.04 mW, with
-the testbench and every other target of release 1.0 unchanged. The RTL
-gates the registers that hold between uses at their source (173 clock gates
-in the routed netlist, against 142 in release 1.0), the clock trees end in
-buf_2 leaf buffers, timing-driven placement keeps none of its repairs, and
-an ECO stage routes again every clock trunk that reached a buffer pin on a
-long jog below the clock layers.
+These notes describe release 1.2, at the release commit given in the README.
+Release 1.2 adds 66 spare modules in the base layers (section 11), so that a
+small fix after the masks are made changes only metal and via layers. Its
+RTL, ports, outline and unit floorplan are those of release 1.1, which
+lowered the power at the workload from release 1.0's 35.28 mW by clock gates
+at the source (173 in the routed netlist), buf_2 leaf buffers in the clock
+trees, no repairs kept from timing-driven placement and an ECO stage that
+routes again every clock trunk that reached a buffer pin on a long jog below
+the clock layers.
 
-The layout of release 1.1 is L8, which is layout L7 with that ECO. Unless a
-figure names another source, it comes from SO6, the whole sign-off run on
-L8, or from the files that L8 wrote (build/final/). SO6 passed every check
-of the design and the layout; the planted clock-leaf fault of the project's
-own checks could not be built there and was caught in a later run of the
-faults check, after the fault script was mended (runs/power_recovery.rst,
-section 5). The release run of release 1.1 is given in the README.
+The layout of release 1.2 is L9, which is release 1.1's flow with the spare
+modules put in after global placement. Unless a figure names another
+source, it comes from SO9, the whole sign-off run on L9, or from the files
+that L9 wrote (build/final/). SO9 passed every check of the design and the
+layout; two planted faults of the project's own checks were not caught
+there, because the floorplan check and the spare check's printout did not
+yet know the spares, and both were caught in a later run of the faults
+check after those checks were mended (runs/release_1_2.rst, section 6). The
+release run of release 1.2 is given in the README.
 
 2 Hand-off views
 ================
@@ -69,10 +72,11 @@ registers, so the plain input and output delays of each SDC differ by corner
 at the fast one). `make model-check` times the routed netlist with its
 parasitics under each SDC and holds it to the last sign-off run, and holds
 each model to the netlist, by port group (lane, eCBUS, bypass in, TMDS, PLL
-word, bypass out, scan), within 10 ps or 1%. On L8 it passed against SO6
+word, bypass out, scan), within 10 ps or 1%. On L9 it passed against SO9
 at all five modes and corners. A Liberty pin holds its wire as one lumped
 capacitance, so a model used with a driving cell on the clock ports can read
-up to 13 ps away from the netlist (bypass output setup at the slow corner).
+some picoseconds away from the netlist (up to 13 ps on L8, bypass output
+setup at the slow corner).
 
 Every clock-domain crossing is closed inside the block and checked by the
 sign-off crossing check, so the chip needs no constraint between the three
@@ -94,7 +98,7 @@ outline was fixed at RTL freeze.
 The supply pins are the vertical TopMetal1 straps of the block's grid, which
 run from y = 11.12 um to y = 2,226.64 um. The chip connects to them with
 TopVia2 from its own TopMetal2 grid. The straps are given in the table below
-(DEF of L8).
+(DEF of L9).
 
 ======  =========  ======  ==========  ===========  =========================
 Net     Layer      Straps  Width (um)  Pitch (um)   Centres, x (um)
@@ -103,22 +107,22 @@ VDD     TopMetal1  24      2.20        75.60        23.68 to 1,762.48
 VSS     TopMetal1  23      2.20        75.60        61.48 to 1,724.68
 ======  =========  ======  ==========  ===========  =========================
 
-Static IR drop was analysed in SO6 with ideal supplies at every strap. The
+Static IR drop was analysed in SO9 with ideal supplies at every strap. The
 current that the analysis assumes is the average power of the workload run
-(section 8) in the logic cells and SRAMs, 26.93 mW at the typical corner and
-1.20 V, or about 22.4 mA through each rail, spread over the cells by their
+(section 8) in the logic cells and SRAMs, 27.54 mW at the typical corner and
+1.20 V, or about 22.9 mA through each rail, spread over the cells by their
 own power. The 0.11 mW that the decap cells leak is left out of it. The
 results are given in the table below.
 
 ======  ==========  ===========  =========  ========================================
 Rail    Worst drop  Of 1.20 V    Average    Worst point
 ======  ==========  ===========  =========  ========================================
-VDD     8.91 mV     0.74%        0.36 mV    load_slew48134 at (1,720.39, 1,421.00) um
-VSS     7.30 mV     0.61%        0.37 mV    load_slew48112 at (1,705.26, 1,417.19) um
+VDD     7.77 mV     0.65%        0.37 mV    load_slew48141 at (1,726.49, 1,421.56) um
+VSS     6.65 mV     0.55%        0.38 mV    load_slew48065 at (1,765.26, 1,417.81) um
 ======  ==========  ===========  =========  ========================================
 
 The limit of 3% per rail is shared between the block and the chip, because
-their drops add. The block's worst drop is 0.74%, which leaves 2.26% for the
+their drops add. The block's worst drop is 0.65%, which leaves 2.35% for the
 chip's grid down to the TopMetal1 straps.
 
 3.3 Routing layers and reserved tracks
@@ -126,15 +130,15 @@ chip's grid down to the TopMetal1 straps.
 
 Signals inside the block are routed on Metal5 and below, and the grid's rails
 and straps are on Metal1, Metal5 and TopMetal1. TopMetal2 and TopVia2 are free
-for the chip. The GDS of L8 holds no shape on either layer (counted with
-KLayout on build/final/mhb_core.gds), and SO6 found no signal net above
+for the chip. The GDS of L9 holds no shape on either layer (counted with
+KLayout on build/final/mhb_core.gds), and SO9 found no signal net above
 Metal5 and no supply net above TopMetal1. The LEF abstract obstructs the whole
 block on Metal1 to Metal4 and TopMetal1, and on Metal5 outside the reserved
 tracks.
 
 Every fourth Metal5 track is kept empty over the whole block, SRAMs included,
 for the chip's routing. The reserved tracks are given in the table below
-(TRACKS and BLOCKAGES of the DEF of L8, and the floorplan log).
+(TRACKS and BLOCKAGES of the DEF of L9, and the floorplan log).
 
 =====================  ==================================================
 Item                   Value
@@ -168,29 +172,28 @@ Metal5 and TopMetal2 get no fill. On Metal5 the reserved tracks, every
 1.68 um, leave bands of only 0.64 um between their keep-outs, and the kit's
 smallest filler is 1 um wide. TopMetal2 belongs to the chip.
 
-Density and the kit's extra DRC rules were checked on L5 only, in run D2.
-No density run and no run of the extra rules was made on L8, so the figures
-and markers below are those of L5. D2 checked the GDS of L5 with the kit's
-whole DRC deck, 862 rules with the extra rules, and with its density rules
-(build/signoff/drc_fill). The density of each layer over the block is given
-in the table below (drc/density.log of D2).
+Density and the kit's extra DRC rules were checked on the GDS of L9, the
+layout of release 1.2, in run D3 (`make drc-extra`). D3 checked it with the
+kit's whole DRC deck, 862 rules with the extra rules, and with its density
+rules (build/signoff/mhb_core.drc_extra). The density of each layer over the
+block is given in the table below (drc/density.log of D3).
 
 =========  ===========  =======  =============  ======
 Layer      Added by     Density  Kit limits     Result
 =========  ===========  =======  =============  ======
-Activ      decap cells  38.99%   35% to 55%     met
-GatPoly    decap cells  26.60%   at least 15%   met
-Metal1     metal fill   41.09%   35% to 60%     met
-Metal2     metal fill   36.63%   35% to 60%     met
-Metal3     metal fill   39.16%   35% to 60%     met
-Metal4     metal fill   40.92%   35% to 60%     met
-Metal5     none         8.76%    35% to 60%     below
+Activ      decap cells  38.94%   35% to 55%     met
+GatPoly    decap cells  26.37%   at least 15%   met
+Metal1     metal fill   41.00%   35% to 60%     met
+Metal2     metal fill   36.55%   35% to 60%     met
+Metal3     metal fill   38.86%   35% to 60%     met
+Metal4     metal fill   40.65%   35% to 60%     met
+Metal5     none         8.66%    35% to 60%     below
 TopMetal1  metal fill   41.53%   25% to 70%     met
 TopMetal2  none         0.00%    25% to 70%     below
 =========  ===========  =======  =============  ======
 
-D2 found 22 markers, all from three density rules on the two layers without
-fill: the global minima of Metal5 (M5.j) and TopMetal2 (TM2.c), and the
+D3 found 22 markers, all from three density rules on the two layers without
+fill, as run D2 on L5 did: the global minima of Metal5 (M5.j) and TopMetal2 (TM2.c), and the
 Metal5 minimum of 25% in any window of 800 by 800 um (M5Fil.h), missed in 20
 windows. No other rule, the extra ones and the fill's spacing rules
 included, found a marker.
@@ -217,7 +220,8 @@ maximum delay instead of an input delay.
 
 The table is generated by scripts/pin_table.py from the routed DEF of layout
 L8 (build/final/mhb_core.def) and the SDC written with it, and its pin order
-was checked against the LEF abstract of `make views`. `python3
+was checked against the LEF abstract of `make views`. The script's output on
+the routed DEF of L9 gives the same rows. `python3
 scripts/pin_table.py` prints it again from the current files.
 
 .. Generated by scripts/pin_table.py from build/final/mhb_core.def
@@ -289,34 +293,35 @@ registers (section 5).
 Each clock enters on its own pin and has its own tree inside the block. The
 chip balances its clock sources to those pins with the insertion delays in
 the table below, in ns. Latest, earliest and skew come from the project's
-clock check on the routed database of L8 (build/final/clocks.rpt), over the
+clock check on the routed database of L9 (build/final/clocks.rpt), over the
 registers and SRAM clock pins of each domain. The mean arrival at the
-registers is the sign-off command's own measure in SO6, and it is the
-reference of the port budgets.
+registers is the sign-off command's own measure in SO9, and it is the
+reference of the port budgets. The spare flops have their clock pins tied
+low and are on no tree.
 
 ========  ======  =========  =========  ======  ========  ======  ============
-Clock     Corner  Registers  SRAM pins  Latest  Earliest  Skew    Mean (SO6)
+Clock     Corner  Registers  SRAM pins  Latest  Earliest  Skew    Mean (SO9)
 ========  ======  =========  =========  ======  ========  ======  ============
-link_clk  slow    6,447      7          1.509   1.060     0.449   1.504
-link_clk  typ     6,447      7          0.980   0.704     0.276   0.972
-link_clk  fast    6,447      7          0.663   0.473     0.189   0.668
-pix_clk   slow    2,248      7          1.739   1.427     0.312   1.718
-pix_clk   typ     2,248      7          1.110   0.897     0.213   1.071
-pix_clk   fast    2,248      7          0.734   0.589     0.145   0.701
-byp_clk   slow    244        0          1.346   1.142     0.203   1.308
-byp_clk   typ     244        0          0.867   0.733     0.134   0.826
-byp_clk   fast    244        0          0.583   0.492     0.091   0.544
+link_clk  slow    6,447      7          1.666   1.183     0.483   1.635
+link_clk  typ     6,447      7          1.065   0.771     0.294   1.049
+link_clk  fast    6,447      7          0.723   0.530     0.193   0.714
+pix_clk   slow    2,248      7          1.660   1.294     0.366   1.671
+pix_clk   typ     2,248      7          1.057   0.829     0.228   1.058
+pix_clk   fast    2,248      7          0.714   0.564     0.150   0.713
+byp_clk   slow    244        0          1.413   1.309     0.103   1.404
+byp_clk   typ     244        0          0.905   0.828     0.076   0.881
+byp_clk   fast    244        0          0.611   0.564     0.047   0.588
 ========  ======  =========  =========  ======  ========  ======  ============
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C). The two measures use different extractions. The clock check
 extracts the final database with its metal fill, which the sign-off
 extraction does not see (section 12). Every sign-off mean lies between the
-clock check's earliest and latest arrivals, except that of link_clk at the
-fast corner, which lies about 0.005 ns above the latest. The cause was not
-traced. In SO6 the registers behind the ports lie within 0.069 ns
-(link_clk), 0.043 ns (pix_clk) and 0.142 ns (byp_clk) of the mean at the
-slow corner.
+clock check's earliest and latest arrivals, except those of pix_clk at the
+slow and typical corners, which lie 0.011 and 0.001 ns above the latest. The
+cause was not traced. In SO9 the registers behind the ports lie within
+0.090 ns (link_clk), 0.028 ns (pix_clk) and 0.069 ns (byp_clk) of the mean at
+the slow corner.
 
 6 PLL word interface
 ====================
@@ -365,18 +370,19 @@ north 250 um of the corridor under the input pins, and stage 2 into the south
 1.7 mm of the corridor. byp_clk enters at x = 1,732.80 um on the north edge,
 and its trunk runs down the corridor to a split that balances both stages.
 
-In SO6 the bypass ports met their budgets at every corner. The block's worst
-output setup slack is a bypass port (byp_out_valid, 1.988 ns at the slow
-corner). The bus's worst output hold slack is byp_out_data[111] (0.195 ns at
-the fast corner), and the block's worst is 0.189 ns at tmds_ch0[15].
-On the input side the worst setup slack is byp_in_valid into the stage 1
-clock gate (2.399 ns at the slow corner), and the worst hold slack is
-byp_in_data[88] (0.109 ns at the fast corner).
+In SO9 the bypass ports met their budgets at every corner. The block's worst
+output setup slack is a bypass port (byp_out_data[106], 2.320 ns at the slow
+corner), and so is its worst output hold slack (byp_out_valid, 0.173 ns at
+the fast corner). On the input side byp_in_valid into the stage 1 clock gate
+is the block's worst setup path at the typical and fast corners (2.810 and
+3.067 ns), and the worst hold slack of byp_clk is byp_in_data[107] (0.149 ns
+at the fast corner). SO9's reports were not searched for the input setup
+slack at the slow corner, which other paths lead.
 
 8 Power
 =======
 
-Power was computed in SO6 from the activity of the workload run (test=workload
+Power was computed in SO9 from the activity of the workload run (test=workload
 of the testbench) in mode func, at the typical corner, with the parasitics of
 the routed wires. The run sends 4K30 video in packed-pixel lines at four
 pixels per link clock, with data islands and bypass traffic alongside, and
@@ -386,18 +392,20 @@ over the whole run of 273.46 us, bring-up and acquisition included.
 ===========================  ==========
 Part                         Power (mW)
 ===========================  ==========
-Total                        27.04
-Internal                     18.61
-Switching                    8.31
-Leakage                      0.123
-Clock network                5.52
+Total                        27.64
+Internal                     19.07
+Switching                    8.45
+Leakage                      0.121
+Clock network                6.09
 Registers                    14.47
-Combinational logic          5.59
+Combinational logic          5.62
 SRAMs                        1.46
 ===========================  ==========
 
-The decap cells of L8 leak 0.11 mW, which the leakage and combinational
-logic rows include. The activity comes from a simulation without cell
+The decap cells of L9 leak 0.11 mW, which the leakage and combinational
+logic rows include, and the 924 spare cells 0.2 uW. Against L8 (27.04 mW),
+the clock network takes 0.57 mW more, since L9's clock trees have 647 more
+buffers (runs/release_1_2.rst, section 4.2). The activity comes from a simulation without cell
 delays, so glitch power is left out.
 
 9 Resets
@@ -436,7 +444,7 @@ each reset on the other domains is given in the interface specification,
 section 4.6.
 
 The project's four-state reset check starts the RTL and the routed netlist of
-L8 from unknown state and finds all 23 control outputs (the twelve TMDS
+L9 from unknown state and finds all 23 control outputs (the twelve TMDS
 characters, the PLL word and toggle, byp_out_valid and the eight scan
 outputs) known after every reset. byp_out_data has no reset and is known
 from the first word on.
@@ -449,7 +457,7 @@ shifts them in mode shift, with test_mode and scan_en at 1 and all three
 clock pins driven at 40 ns (25 MHz). Each chain holds the registers of one
 domain only and shifts on that domain's clock pin, so no chain crosses a
 domain. scan_en also opens all 173 clock gates. The chains are given in the
-table below (scan report of L8, and the scan shift run on its routed
+table below (scan report of L9, and the scan shift run on its routed
 netlist).
 
 =====  ========================  ========  =========
@@ -465,12 +473,13 @@ Chain  Ports                     Clock     Registers
 7      scan_in[7], scan_out[7]   byp_clk   244
 =====  ========================  ========  =========
 
-All 8,939 registers are on the chains and no chain inverts. A full load takes
+All 8,939 registers are on the chains and no chain inverts. The 66 spare
+flops are on no chain, with their scan enable and clock tied low. A full load takes
 1,290 shift cycles, or 51.60 us at 25 MHz. The scan ports are budgeted a fifth
 of their clock's period at each end, 8 ns in shift. The scan shift simulation
-shifted a pattern through all eight chains of the routed netlist of L8 and
-passed. In SO6 mode shift met setup with 6.018 ns of slack (slow corner) and
-hold with 0.017 ns (fast corner).
+shifted a pattern through all eight chains of the routed netlist of L9 and
+passed. In SO9 mode shift met setup with 5.979 ns of slack (slow corner) and
+hold with 0.066 ns (fast corner).
 
 The SRAMs are not on the chains, and their BIST ports are tied off inside
 their wrapper, so the block offers no memory test.
@@ -503,8 +512,43 @@ flop used in a fix takes its domain's clock from the nearest leaf net of the
 tree and its reset from the domain's reset net, and it stays off the scan
 chains unless the fix also restitches one.
 
-The inventory of the released layout, by kind, region and domain, with the
-largest register distance found, is given below once the layout is built.
+The inventory below is that of layout L9, from the spare check of its final
+database (make spare-check); runs/spare_inventory.txt lists every module
+with its centre and region.
+
+==========  ================  ==========  =====
+Kind        Master            Per module  Total
+==========  ================  ==========  =====
+nand2       sg13g2_nand2_1    2           132
+nor2        sg13g2_nor2_1     2           132
+inv         sg13g2_inv_1      2           132
+a21oi       sg13g2_a21oi_1    1           66
+mux2        sg13g2_mux2_2     1           66
+xor2        sg13g2_xor2_1     1           66
+buf         sg13g2_buf_4      1           66
+sdfrbpq     sg13g2_sdfrbpq_1  1           66
+tiehi       sg13g2_tiehi      1           66
+tielo       sg13g2_tielo      2           132
+All                           14          924
+==========  ================  ==========  =====
+
+=========================  ===========  ===========  ===========  ==================
+Region                     link_clk     pix_clk      byp_clk      Names
+=========================  ===========  ===========  ===========  ==================
+North band                 23           0            1            spare_link_*,
+                                                                  spare_byp_02
+Centre and row channels    13           4            0            spare_link_*,
+                                                                  spare_pix_*
+South band                 8            15           0            spare_link_*,
+                                                                  spare_pix_*
+Bypass corridor            0            0            2            spare_byp_00, 01
+=========================  ===========  ===========  ===========  ==================
+
+Largest distance from a register to the nearest module of its clock, on the
+routed and filled database: 189.5 um for link_clk, 180.1 um for pix_clk and
+167.3 um for byp_clk (at most 200 um). Two pixel modules stand in the
+read-register fences of the centre channel, and the two bypass modules of
+the corridor in the bypass stage regions.
 
 12 Not analysed at this level
 =============================
@@ -512,11 +556,12 @@ largest register distance found, is given below once the layout is built.
 The following were not analysed for the block, and stay with the chip or are
 open:
 
-- The kit's extra DRC rules and density. SO6 ran 590 rules of the kit's DRC
-  deck with no marker, but not the extra rules, and did not check density.
-  Both were run once on L5, in run D2, and never on L8, and they are not
-  part of `make signoff`. D2 found no marker but those of Metal5 and
-  TopMetal2 density (section 3.4, and the run record runs/closure.rst).
+- The kit's extra DRC rules and density are not part of `make signoff` or
+  of a whole sign-off run, which ran 590 rules of the deck with no marker
+  in SO9. They ran on L9's GDS in run D3 (`make drc-extra`), which found no
+  marker but those of Metal5 and TopMetal2 density (section 3.4, and the
+  run record runs/release_1_2.rst). This item lists what stays with the
+  chip: the density of those two layers.
 - Fill in the timing. The sign-off extraction does not see the metal fill,
   since a sign-off run on L5 gave the same slacks and clock arrivals as one
   on L4 without fill. The coupling of the fill to the signal wires is
@@ -525,8 +570,8 @@ open:
 - Signal integrity. Timing has no crosstalk delay, and no noise or glitch
   analysis was run.
 - Electromigration. No current, in the signal wires or in the grid, was
-  compared with the kit's limits. The static IR run of SO6 reported at most
-  99 uA in one segment of either grid.
+  compared with the kit's limits. The static IR run of SO9 reported at most
+  98 uA in one segment of either grid.
 - Dynamic IR drop. Only the static drop at the workload's average current was
   analysed.
 - Antennas of the chip's wires into the block's pins. The block's own nets
@@ -535,6 +580,6 @@ open:
 - Capture and test generation. Only mode shift was timed for test. No capture
   mode (test_mode 1, scan_en 0) was timed, the crossings were not searched in
   mode shift, and no test patterns or fault coverage were produced.
-- Extraction corners. The kit's extraction rules are nominal only, so in SO6
+- Extraction corners. The kit's extraction rules are nominal only, so in SO9
   the slow and fast corners take the nominal capacitance scaled by 1.12 and
   0.88.
