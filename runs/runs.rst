@@ -23,24 +23,29 @@ T2        0903cf7  GDS              1.736 / 2.588 / 1.761  0    0.061   0       
 L3        3dfeda3  GDS              1.745 / 2.884 / 1.935  0    0.066   0         0     893,536   final_pass.rst
 S4        4e80886  synthesis        -                      -    -       -         -     629,034   final_pass.rst
 L4        4e80886  GDS              2.399 / 3.025 / 2.123  0    0.052   0         0     886,302   final_pass.rst
-SO2       db93aeb  sign-off on L4   see final_pass.rst                                              final_pass.rst
+SO2       db93aeb  sign-off on L4   see record                                                      final_pass.rst
 R1        d0e1d1b  make signoff     2.399 / 3.025 / 2.123  0    0.052   0         0     886,302   final_pass.rst
 B1        c2a388a  GDS              2.399 / 3.025 / 2.123  0    0.052   0         0     886,302   stage_restart.rst
 B2        5704a1d  GDS              2.399 / 3.025 / 2.123  0    0.052   0         0     886,302   stage_restart.rst
 L5        bb7fbba  GDS              2.377 / 2.917 / 2.083  0    0.103   0         0     886,302   closure.rst
-SO3       ed10493  sign-off on L5   see closure.rst                                                 closure.rst
+SO3       ed10493  sign-off on L5   see record                                                      closure.rst
 R2        72e8a31  release 1.0      2.377 / 2.917 / 2.083  0    0.103   0         0     886,302   release_1_0.rst
 PW1       09e9818  GDS              2.143 / 2.865 / 2.358  0    0.102   0         0     889,548   power_recovery.rst
 PW2       09e9818  GDS              2.498 / 2.833 / 1.857  0    0.089   0         0     886,215   power_recovery.rst
 PW3a      09e9818  GDS              0.871 / 2.431 / 2.038  0    0.051   0         0     896,905   power_recovery.rst
 PW3       09e9818  GDS              0.666 / 2.414 / 1.923  0    0.087   0         0     896,591   power_recovery.rst
 L6        9e5705f  GDS              0.666 / 2.414 / 1.923  0    0.087   0         0     896,591   power_recovery.rst
-SO4       980f454  sign-off on L6   stopped, see power_recovery.rst                                 power_recovery.rst
+SO4       980f454  sign-off on L6   stopped early                                                   power_recovery.rst
 L7        1f4346b  GDS              1.729 / 2.791 / 1.633  0    0.113   0         0     889,310   power_recovery.rst
 L8        3cfb19a  GDS, trunk ECO   1.728 / 2.791 / 1.633  0    0.113   0         0     889,310   power_recovery.rst
-SO6       584e4f0  sign-off on L8   see power_recovery.rst                                          power_recovery.rst
-SO7       d756be8  record on L8     see power_recovery.rst                                          power_recovery.rst
+SO6       584e4f0  sign-off on L8   see record                                                      power_recovery.rst
+SO7       d756be8  record on L8     see record                                                      power_recovery.rst
 R3        9791f9e  release 1.1      1.728 / 2.791 / 1.633  0    0.113   0         0     889,310   release_1_1.rst
+L9        ae81457  GDS, spares      1.548 / 2.495 / 2.293  0    0.082   0         0     914,790   release_1_2.rst
+SO8       a8c9dd5  sign-off on L9   cut off                                                         release_1_2.rst
+SO9       ae81457  record on L9     see record                                                      release_1_2.rst
+SO10      d5b7cfc  faults on L9     see record                                                      release_1_2.rst
+R4        e58f6f5  release 1.2      1.548 / 2.495 / 2.293  0    0.082   0         0     914,790   release_1_2.rst
 ========  =======  ===============  =====================  ===  ======  ========  ====  ========  =========================
 
 S1 and S2 ran on the link layer while it was still being written (the working
@@ -62,6 +67,14 @@ ECO stage that routes again the clock trunks reaching a pin on a long jog.
 SO6 was the whole sign-off run on L8, and SO7 the run of the recorded
 figures' checks with --record. R3 is the release run of release 1.1: make
 signoff and a release run of the sign-off command from a clean checkout,
-with L8's DEF exactly. The README quotes R3.
+with L8's DEF exactly. L9 adds the spare modules after global placement;
+it was first built in the working tree of the spare commits, from R3's
+build restarted at placement, and SO9 rebuilt it from an empty build folder
+at ae81457 with the same views byte for byte. SO8 was a whole sign-off run
+on that first build, cut off when the machine was shut down, and SO9 the
+whole run with --record on the rebuilt L9; SO10 ran its faults check again
+after two of the project's checks were mended. R4 is the release run of release
+1.2: make signoff and a release run of the sign-off command from a clean
+checkout. The README quotes R4.
 Synthesis areas are the netlist's logic cells; layout areas are the
 placed standard cells after the tree and repair, fill aside.
