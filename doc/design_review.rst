@@ -18,7 +18,7 @@ result in the last whole sign-off run. Bench runs are named by their plusargs
 ==============================
 
 The findings are listed in the table below, with what covers each and its
-result in the release run R3 (release 1.1, layout L8).
+result in the release run R4 (release 1.2, layout L9).
 
 ====  ====================================================  ========  ====================================================  ==============================  ===========
 No.   Failing case                                          Severity  Fix                                                   Covered by                      Result
@@ -74,8 +74,8 @@ by test=config).
 
 The second read worked six cases through the plan. Each held for the plan as
 it then stood, and each fix below is in the interface specification. The
-table gives what covers each case and its result in the release run R3
-(release 1.1, layout L8).
+table gives what covers each case and its result in the release run R4
+(release 1.2, layout L9).
 
 ====  ====================================================  ========  ====================================================  ==============================  ===========
 No.   Failing case                                          Severity  Fix                                                   Covered by                      Result
@@ -102,9 +102,9 @@ S6    a pixel reset with the toggle already at 0 gives the  high      64 pixel c
 4 Results in the release run
 ============================
 
-R3 rebuilt layout L8 from a clean checkout of release 1.1 and ran the whole
+R4 rebuilt layout L9 from a clean checkout of release 1.2 and ran the whole
 sign-off twice, once inside make signoff and once as a release run, with
-the results of the sign-off run SO6 on L8. A bench run passed in R3 when it
+the results of the sign-off run SO9 on L9. A bench run passed in R4 when it
 passed on the RTL (the sign-off bench check) and on both the synthesized
 and the routed netlist, each from four start states (the gate-level check).
 The assertion in mhb_link_rx, that at most four pixels complete in one link
@@ -113,20 +113,22 @@ stops the run. The workload measured 1,000 line-buffer words in 1,000 link
 clocks against the required 1,000. The testbench is that of release 1.0,
 unchanged.
 
-The layout checks of R9 and R10 ran on R3's layout, which equals L8. The
+The layout checks of R9 and R10 ran on R4's layout, which equals L9. The
 project's rule check on the routed DEF missed none of its four rules, with
 all 764 Metal1 rails reaching TopMetal1 and all 1,332 reserved Metal5 tracks
-empty, and the metal fill leaves Metal5 untouched. R3's grid check found
+empty, and the metal fill leaves Metal5 untouched. R4's grid check found
 every supply shape connected, and its LVS found no open and no short. The
-floorplan check on the placed DEF, from which L8 was routed, found both
-bypass stages fenced into the 250 um ends of the corridor. In R3 the bypass
-ports met their budgets at every corner, and the worst of them is
-byp_out_valid with 1.988 ns of output setup slack at the slow corner.
+floorplan check on R4's placed DEF found both bypass stages fenced into the
+250 um ends of the corridor. In R4 the bypass ports met their budgets at
+every corner, and the worst of them is byp_out_data[106] with 2.320 ns of
+output setup slack at the slow corner.
 
 R11 is covered by no check. The first synthesis record in runs/ gives the
 recalibrated estimates and the planned size corrected to 29,000 logic cells,
-and R3 counted 29,513 logic cells.
+and R4 counted 29,513 logic cells.
 
 Release 1.0's release run R2 on layout L5 gave the same results for every
-finding (runs/release_1_0.rst). L8 adds clock gates at the source and the
-other power changes of runs/power_recovery.rst to L5's design.
+finding (runs/release_1_0.rst), and release 1.1's release run R3 on layout
+L8 likewise (runs/release_1_1.rst). L8 adds clock gates at the source and the
+other power changes of runs/power_recovery.rst to L5's design, and L9 adds
+the spare cells to L8's layout, with the same RTL.

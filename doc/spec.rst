@@ -348,7 +348,7 @@ synchronizer. The link modules of the south band cover link registers that
 placement put there beside the pixel logic that reads them, most of them in
 the register file and the configuration transfer unit.
 
-Names and ties. Every spare cell's name starts with spare_, then the domain,
+Names and ties. Every spare cell's name starts with ``spare_``, then the domain,
 the module's number, the cell's kind and its number in the module:
 spare_link_07_nand2_1 is the second NAND of link module 7. Each
 module has its own tie cells, each tie driving at most eight pins (the

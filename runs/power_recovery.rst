@@ -121,16 +121,16 @@ The worst slacks of each routed layout, from the flow's own report
 (extracted wires, propagated clocks, the flow's SDC), are given below in ns,
 with the standard-cell area.
 
-====  ============================  ============================  ==========
-Run   Setup, slow: link / pix / byp  Hold, fast: link / pix / byp  Cell area
-====  ============================  ============================  ==========
-R2    2.377 / 2.917 / 2.083         0.112 / 0.103 / 0.146         886,302
-PW1   2.143 / 2.865 / 2.358         0.102 / 0.128 / 0.145         889,548
-PW2   2.498 / 2.833 / 1.857         0.089 / 0.121 / 0.154         886,215
-PW3a  0.871 / 2.431 / 2.038         0.051 / 0.093 / 0.142         896,905
-PW3   0.666 / 2.414 / 1.923         0.087 / 0.097 / 0.154         896,591
-L7    1.729 / 2.791 / 1.633         0.113 / 0.130 / 0.143         889,310
-====  ============================  ============================  ==========
+====  =============================  =============================  ==========
+Run   Setup, slow: link / pix / byp  Hold, fast: link / pix / byp   Cell area
+====  =============================  =============================  ==========
+R2    2.377 / 2.917 / 2.083          0.112 / 0.103 / 0.146          886,302
+PW1   2.143 / 2.865 / 2.358          0.102 / 0.128 / 0.145          889,548
+PW2   2.498 / 2.833 / 1.857          0.089 / 0.121 / 0.154          886,215
+PW3a  0.871 / 2.431 / 2.038          0.051 / 0.093 / 0.142          896,905
+PW3   0.666 / 2.414 / 1.923          0.087 / 0.097 / 0.154          896,591
+L7    1.729 / 2.791 / 1.633          0.113 / 0.130 / 0.143          889,310
+====  =============================  =============================  ==========
 
 In PW3a and PW3 the worst link setup path is a reset recovery check at a
 register's reset pin (u_lane_rx1.word_q[47] in PW3a, u_ecbus.pin_valid in
