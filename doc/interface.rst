@@ -109,9 +109,50 @@ at the implemented depth of 24. With a larger skew, up to 256 - 5 x (DESKEW_DEPT
 with the next pair's marker of the other lane, which no receiver can tell
 apart.
 Lock is gained at the first AM pair whose two markers lie within that skew
-while both lanes are aligned. It is lost when either lane loses alignment, or
-when an AM leaves the deskew unit on one lane without an AM in the same slot
-of the other. Lock is then sought again from the next AM pair.
+while both lanes are aligned. It is lost at once when either lane loses
+alignment. The markers that leave the deskew unit are counted in stream order:
+an AM on both lanes in the same output slot is a matched pair, and an AM on one
+lane without an AM in the same slot of the other is an unmatched marker. Lock
+is lost at the second unmatched marker with no matched pair between the two,
+in the link clock that carries it, so two unmatched markers in one link clock
+lose lock in that clock. A matched pair clears the count, and the count is
+empty at every gain of lock and after a link reset. Once lost, lock is sought
+again from the next AM pair. Release 1.2 lost lock at the first unmatched
+marker.
+
+A lone unmatched marker leaves the deskew unit as received: the AM on one
+lane, and in the same slot of the other lane the character that arrived in
+place of its AM. Between packets the link layer ignores both (section 2.4).
+The table below gives the outcome of each case.
+
+==============================  ===========================  ===========================================
+Case                            Lock                         Link stream
+==============================  ===========================  ===========================================
+One lane's AM received as a     held                         AM and a character error in one slot,
+code error of the same                                       both ignored
+running disparity
+One lane's AM received as a     held                         as above, and the lane's next character is
+code error that changes the                                  a disparity error (section 2.2); where it
+running disparity                                            is the SOP or a header character of a
+                                                             packet, that packet is lost
+One lane's AM received as a     held                         AM and a data character in one slot, both
+data character                                               ignored between packets
+Lane skew changed by 1 to 110   lost at the second marker    characters between the two markers pass
+characters                      of the next AM pair, gained  with the old alignment
+                                again at the pair after it
+Unmatched markers in two AM     lost at the second           as for a lone unmatched marker until then
+pairs, no matched pair between
+Unmatched, matched, unmatched   held                         each lone marker as above
+Lane alignment lost             lost at once                 nothing from that clock on
+Link reset                      lost, count emptied          nothing until lock is gained again
+==============================  ===========================  ===========================================
+
+Neither rule finds a change of lane skew before the next AM pair, which can be
+up to 8,192 characters later, so packets received in between are dropped or
+misframed. The present rule adds only the characters between the two markers
+of that pair, at most 110, which release 1.2 dropped. A single bit error in an
+AM character no longer stops the link side, where release 1.2 lost lock and
+the pixel side resynchronized (sections 4.1 and 4.4).
 
 After deskew the link stream runs at ten characters per link clock, in stream
 order. The link layer uses the stream only while the deskew unit is locked.
@@ -154,7 +195,12 @@ listed, or (for a data-island packet) its payload is not exactly 31 data
 characters. A character error, or a K code other than SKP, inside a packet
 ends it, and so does a clock in which the deskew unit is not locked. Pixels
 already taken from a video packet stay; a data-island packet that ends so is
-dropped whole. An SOP inside a packet ends the packet as a character error
+dropped whole. A data-island packet whose header arrives while the link side
+is stopped (section 4.1), with the deskew unit locked again and the pixel side
+yet to acknowledge, is dropped whole when it ends after the link side runs
+again. This happens after a lane alignment loss, since the stop takes about 25
+link clocks at a pixel clock of 18.5625 MHz and the next AM pair is at least
+51 link clocks away. An SOP inside a packet ends the packet as a character error
 would and starts a new one. A video packet with LS or FS and no payload still
 starts a line.
 

@@ -100,6 +100,18 @@ skew 110 characters. Depth 24 still falls short of 30,000, so the planned
 size is corrected to 29,000 logic cells, and nothing is added to reach the
 old figure.
 
+Deskew lock. From release 1.3 the deskew unit keeps lock through a lone
+unmatched marker (interface specification, section 2.3). Beside the lock
+register it holds one register, strike, which records an unmatched marker
+that did not lose lock. In each link clock the five output slots are taken in
+order: an unmatched marker with strike set loses lock, an unmatched marker
+sets strike, and a matched pair clears it. strike is cleared whenever the
+output is not ready, and so at every gain of lock, and by the link reset. The
+unit's marker compare already exists for the old rule, so the change is one
+register and about 21 gates on the compare's outputs. Release 1.2 lost lock
+at the first unmatched marker and had no such register. The change is made in
+metal on release 1.2's spare cells (section 13).
+
 4 Rates
 =======
 
@@ -438,3 +450,29 @@ specification, and makes the bench's cases. The self-checking SystemVerilog
 testbench is written from the specifications, not from the RTL, and checks
 the ports only. Its runs and the review findings that each covers are listed
 in the testbench's README and in the design review record.
+
+13 Engineering change of release 1.3
+====================================
+
+Release 1.3 is layout L9 of release 1.2 with the deskew lock change of
+section 3 made in the metal and via layers alone, as it would be once the
+masks of release 1.2 exist. Release 1.2's RTL, testbench, constraints and
+flow scripts stay as they are, so make rebuilds L9 from them, and the change
+is kept apart in eco/:
+
+=====================  =========================================================
+File                   Content
+=====================  =========================================================
+``eco/rtl.patch``      the RTL change of mhb_deskew
+``eco/bench.patch``    the testbench, model and case changes that test it
+``eco/*.tcl``          the layout change on L9's routed database
+=====================  =========================================================
+
+make applies both patches to a copy of the sources in the build folder and
+synthesizes the copy. The layout change starts from L9's final database as a
+flow variant of its own, L10, and connects the new logic onto spare cells of
+the link domain beside the deskew unit's lock registers. No cell is added,
+removed, moved or resized. A sign-off configuration of its own, with the same
+limits, holds L10 to L9 in a frozen check (the same cells in the same places,
+the same pins, outline and ports, changes in metal and via layers only) and
+proves L10's netlist equal to the synthesized copy.
