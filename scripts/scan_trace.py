@@ -566,9 +566,27 @@ def main():
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--spare-prefix", default="spare_",
                         help="name prefix of spare flops, which stay off the chains with every input tied")
+    parser.add_argument("--used-spares", default="",
+                        help="list of spare cells that a change has put to use, one instance a line "
+                             "first; used spare flops are held to the rules of every other scan flop")
     parser.add_argument("--json", required=True)
     parser.add_argument("--header", required=True)
     arguments = parser.parse_args()
+
+    used = set()
+    if arguments.used_spares:
+        try:
+            with open(arguments.used_spares) as listing:
+                for line in listing:
+                    fields = line.split()
+                    if fields and not fields[0].startswith("#"):
+                        used.add(fields[0])
+        except OSError as error:
+            print(f"scan trace: cannot run: {error}")
+            return 2
+        if not used:
+            print(f"scan trace: cannot run: {arguments.used_spares} lists no spare cell")
+            return 2
 
     domains = arguments.domains.split(",")
     misses = []
@@ -608,8 +626,11 @@ def main():
     loose = []
     plain = defaultdict(int)
     spares = 0
+    used_flops = set()
     for name, (cell, connections) in graph.pins.items():
-        if cell.scan is not None and arguments.spare_prefix and name.startswith(arguments.spare_prefix):
+        if cell.scan is not None and name in used:
+            used_flops.add(name)
+        elif cell.scan is not None and arguments.spare_prefix and name.startswith(arguments.spare_prefix):
             # A spare flop: on no chain, its scan enable and clock tied low.
             spares += 1
             if name in on_chain:
@@ -655,7 +676,11 @@ def main():
               f"{chain['inverted']:>3}  {first:<48} {last}{state}")
     total = sum(chain["length"] for chain in chains)
     scan_total = sum(1 for cell, _ in graph.pins.values() if cell.scan is not None)
-    print(f"scan flops: {scan_total} in the netlist, {total} on chains, {spares} spare flops off the chains; "
+    for name in sorted(used):
+        if name not in graph.pins:
+            misses.append(f"{name}: used spare of {arguments.used_spares} is not in the netlist")
+    print(f"scan flops: {scan_total} in the netlist, {total} on chains, {spares} spare flops off the chains, "
+          f"{len(used_flops)} used spare flops held as the others; "
           f"clock gates: {len(gates)}, {len(gates_seen)} on chain clocks")
     for cell_name, count in sorted(plain.items()):
         misses.append(f"{count} sequential cells without scan ({cell_name})")
