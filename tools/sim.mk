@@ -18,6 +18,8 @@ SIM_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 SCAN_NETLIST   ?= $(PLACED_NETLIST)
 SCAN_DIR       ?= $(BUILD)/s/scan
 SCAN_DOMAINS   ?= link_clk,link_clk,link_clk,link_clk,link_clk,pix_clk,pix_clk,byp_clk
+SCAN_USED      ?=
+SCAN_TRACE_ARGS = $(if $(SCAN_USED),--used-spares $(SCAN_USED))
 XCHECK_DIR     ?= $(BUILD)/s/xcheck
 XCHECK_NETLIST ?= $(SYNTH_NETLIST)
 
@@ -31,7 +33,7 @@ scan-shift: $(SCAN_NETLIST)
 	mkdir -p $(SCAN_DIR)
 	rm -f $(SCAN_DIR)/chains.json $(SCAN_DIR)/scan_chains.svh $(SCAN_DIR)/trace.log $(SCAN_DIR)/sim.log
 	status=0; \
-	$(PYTHON) scripts/scan_trace.py --netlist $(SCAN_NETLIST) --top $(TOP) \
+	$(PYTHON) scripts/scan_trace.py --netlist $(SCAN_NETLIST) --top $(TOP) $(SCAN_TRACE_ARGS) \
 	  --liberty $(STDCELL_SLOW_LIB) --liberty $(SRAM_SLOW_LIB) --domains $(SCAN_DOMAINS) \
 	  --json $(SCAN_DIR)/chains.json --header $(SCAN_DIR)/scan_chains.svh \
 	  2>&1 | tee $(SCAN_DIR)/trace.log || status=1; \
