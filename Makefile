@@ -349,6 +349,7 @@ proofs:
 .PHONY: ci
 ci:
 	$(MAKE) bench
+	$(MAKE) eco-bench
 	$(MAKE) xcheck
 	$(MAKE) synth
 	$(MAKE) place
@@ -375,3 +376,4 @@ model:
 # ============================================================================
 include make/views.mk
 include make/faults.mk
+include make/eco.mk
