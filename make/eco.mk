@@ -39,3 +39,4 @@ eco-bench: eco-src
 eco-synth: eco-src
 	$(MAKE) --no-print-directory synth DESIGN=$(ECO_DESIGN) BUILD=$(ECO_BUILD)
 
+include make/eco_checks.mk

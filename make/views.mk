@@ -2,7 +2,8 @@
 # views.mk : hand-off views, their committed copies and their checks
 # ============================================================================
 # Included by the Makefile after its flow, layout tool and sign-off
-# variables.
+# variables. The base layout's views are the default; another layout's come
+# from the same recipes with the layout variables below given to make.
 
 VIEWS_DIR       := $(BUILD)/views
 VIEWS_WORK      := $(VIEWS_DIR)/work
@@ -19,6 +20,10 @@ VIEW_TECH_LEF   := $(FLOW_PLATFORM)/lef/sg13g2_tech.lef
 VIEW_CELL_LEFS  := $(VIEW_TECH_LEF) $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_VIEWS)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 RULES_TCL       := $(FLOW_WORK)/objects/ihp-sg13g2/$(TOP)/base/manufacturing_rules.tcl
 
+# Layout the views are written from, and the sign-off run of that layout
+VIEWS_RESULTS   := $(FLOW_RESULTS)
+VIEWS_DEF       := $(FINAL_DEF)
+VIEWS_AFTER     := $(FINISH_STAMP)
 SIGNOFF_RUN     := $(BUILD)/signoff/$(TOP)
 MODEL_CHECK_DIR := $(VIEWS_DIR)/check
 # The netlist is held to the last sign-off run unless SIGNOFF_DETAIL=none,
@@ -30,7 +35,11 @@ SIGNOFF_DETAIL  ?= groups
 # ============================================================================
 # Hand-off views
 # ============================================================================
-VIEW_SESSION = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR)
+# Another layout's sessions read its results folder and log beside its
+# views, so that the base layout's logs stay as they are. The rules file is
+# the base's, derived from the kit at the floorplan.
+VIEW_FOLDERS = $(if $(filter-out $(FLOW_RESULTS),$(VIEWS_RESULTS)), RESULTS_DIR=$(VIEWS_RESULTS) LOG_DIR=$(CURDIR)/$(VIEWS_DIR)/logs)
+VIEW_SESSION = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR)$(VIEW_FOLDERS)
 
 # One mode at one corner, named by the shell variables mode and corner:
 # its hand-off SDC, then its timing model, each in a session of its own
@@ -42,23 +51,23 @@ VIEW_MODEL_COMMANDS = \
     VIEW_MODE=$$mode VIEW_CORNER=$$corner
 
 ABSTRACT_CHECK = $(PYTHON) scripts/check_abstract.py --lef $(VIEWS_DIR)/$(TOP).lef \
-  --def $(FINAL_DEF) --rules $(RULES_TCL) --tech-lef $(VIEW_TECH_LEF)
+  --def $(VIEWS_DEF) --rules $(RULES_TCL) --tech-lef $(VIEW_TECH_LEF)
 
 # The abstract's session writes the LEF and the netlist, and OpenROAD
 # extracts the parasitics of every corner from the final DEF, as sign-off
 # does. The models follow, one session each.
-views: | $(FINISH_STAMP)
+views: | $(VIEWS_AFTER)
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_WORK)
 	$(VIEW_SESSION) RUN_LOG_NAME_STEM=7_views_abstract VIEW=abstract
 	$(ABSTRACT_CHECK)
 	$(VIEW_SESSION) RUN_LOG_NAME_STEM=7_views_parasitics VIEW=parasitics \
-	  OPENROAD_EXE=$$(command -v openroad) FINAL_DEF=$(CURDIR)/$(FINAL_DEF)
+	  OPENROAD_EXE=$$(command -v openroad) FINAL_DEF=$(CURDIR)/$(VIEWS_DEF)
 	for model in $(VIEW_MODELS); do \
 	  mode=$${model%_*}; corner=$${model#*_}; \
 	  $(VIEW_MODEL_COMMANDS) || exit 1; \
 	done
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/$(TOP).gds
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/$(TOP).gds
 	rm -rf $(VIEWS_WORK)
 
 # One model again, on views already built: make views-model VIEW_MODE=func VIEW_CORNER=slow
@@ -103,4 +112,4 @@ model-check:
 	  done; \
 	done
 	$(PYTHON) scripts/check_models.py --figures $(MODEL_CHECK_DIR) --signoff $(SIGNOFF_RUN) \
-	  --def $(FINAL_DEF) --models $(VIEW_MODELS) --signoff-detail $(SIGNOFF_DETAIL)
+	  --def $(VIEWS_DEF) --models $(VIEW_MODELS) --signoff-detail $(SIGNOFF_DETAIL)

@@ -10,6 +10,8 @@
 #   SDC       constraints of the stage
 #   STAGE     name printed in the report
 #   REPORT    report file
+#   USED      optional: spares that an ECO connected, one a line
+#             (instance master module function)
 #
 # Misses:
 #   - a planned spare missing, of another master, with another dont_touch
@@ -20,6 +22,10 @@
 #     spare pin on a clock net: these would put a spare into a scan chain,
 #     a clock tree or the function
 #   - a register farther than DISTANCE from every module of its clock
+#   - with USED: a used spare that the plan does not hold as listed, an
+#     input of it open or still tied, or an output that reaches nothing
+# Used spares are left out of the module counts and centres, so that the
+# kinds, regions and distances are those of the plan minus them.
 # The last line is "spare-check STAGE: PASS" or "spare-check STAGE: FAIL".
 
 foreach name {DATABASE PLAN MODULE DISTANCE LIBS SDC STAGE REPORT} {
@@ -98,6 +104,48 @@ if { [dict size $plan] == 0 } {
   exit 1
 }
 
+# ----------------------------------------------------------------------------
+# Spares used by an ECO
+# ----------------------------------------------------------------------------
+
+set used      [dict create]
+set used_rows {}
+if { [info exists ::env(USED)] && $::env(USED) ne "" } {
+  if { ![file exists $::env(USED)] } {
+    puts "spare-check: $::env(USED) does not exist"
+    puts "spare-check $stage: FAIL"
+    exit 1
+  }
+  set stream [open $::env(USED) r]
+  set line_number 0
+  while { [gets $stream line] >= 0 } {
+    incr line_number
+    if { [string match "#*" [string trim $line]] || [string trim $line] eq "" } {
+      continue
+    }
+    if { ![regexp {^\s*([^\s,]+),?\s+([^\s,]+),?\s+([^\s,]+),?\s+(.*\S)\s*$} $line -> inst master module function] } {
+      puts "spare-check: line $line_number of [file tail $::env(USED)] is not read: $line"
+      puts "spare-check $stage: FAIL"
+      exit 1
+    }
+    if { [dict exists $used $inst] } {
+      miss "$inst is listed twice as used"
+      continue
+    }
+    dict set used $inst $function
+    lappend used_rows [list $inst $master $module $function]
+    if { ![dict exists $plan $inst] } {
+      miss "used $inst is not in the plan"
+    } elseif { [lindex [dict get $plan $inst] 0] ne $master || [dict get $module_of $inst] ne $module } {
+      miss "used $inst is listed as $master of $module, planned [lindex [dict get $plan $inst] 0] of [dict get $module_of $inst]"
+    }
+  }
+  close $stream
+  if { [dict size $used] == 0 } {
+    miss "[file tail $::env(USED)] lists no used spare"
+  }
+}
+
 # The module's mix, with the ties that the plan gives each module
 set mix [dict create]
 foreach {master count} $::env(MODULE) {
@@ -108,9 +156,10 @@ foreach {master count} $::env(MODULE) {
 # Cells against the plan
 # ----------------------------------------------------------------------------
 
-set found     [dict create]
-set by_kind   [dict create]
-set by_module [dict create]
+set found          [dict create]
+set by_kind        [dict create]
+set by_module      [dict create]
+set used_by_module [dict create]
 foreach inst [$block getInsts] {
   set name [plain [$inst getName]]
   if { ![string match spare_* $name] } {
@@ -126,14 +175,18 @@ foreach inst [$block getInsts] {
   if { $actual ne $master } {
     miss "$name is $actual, planned $master"
   }
-  if { [$inst isDoNotTouch] != $dont_touch } {
-    miss "$name has dont_touch [$inst isDoNotTouch], planned $dont_touch"
-  }
   if { [$inst getPlacementStatus] ni {PLACED FIRM LOCKED FIXED COVER} } {
     miss "$name is [$inst getPlacementStatus]"
   }
-  dict incr by_kind [kind $actual]
   set module [dict get $module_of $name]
+  if { [dict exists $used $name] } {
+    dict incr used_by_module "$module [kind $actual]"
+    continue
+  }
+  if { [$inst isDoNotTouch] != $dont_touch } {
+    miss "$name has dont_touch [$inst isDoNotTouch], planned $dont_touch"
+  }
+  dict incr by_kind [kind $actual]
   dict incr by_module "$module [kind $actual]"
 }
 dict for {name entry} $plan {
@@ -145,7 +198,12 @@ dict for {name entry} $plan {
 foreach module $module_list {
   dict for {kind count} $mix {
     set have [expr { [dict exists $by_module "$module $kind"] ? [dict get $by_module "$module $kind"] : 0 }]
-    if { $have != $count } {
+    if { [dict exists $used_by_module "$module $kind"] } {
+      set taken [dict get $used_by_module "$module $kind"]
+      if { $have != $count - $taken } {
+        miss "$module has $have $kind left, the mix $count less $taken used"
+      }
+    } elseif { $have != $count } {
       miss "$module has $have $kind, the mix $count"
     }
   }
@@ -160,7 +218,45 @@ foreach module $module_list {
 # Connections
 # ----------------------------------------------------------------------------
 
+# A used spare is part of the function: each input on a net that no spare
+# tie drives, each output on a net with a load, and a clock only at its
+# register clock pin.
 dict for {name inst} $found {
+  if { ![dict exists $used $name] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if { $net ne "NULL" && [$net getSigType] eq "CLOCK" && ![get_property [get_pins $name/$pin] is_register_clock] } {
+      miss "used $name/$pin is on clock net [plain [$net getName]]"
+    }
+    if { [$iterm isInputSignal] } {
+      if { $net eq "NULL" } {
+        miss "used $name/$pin is open"
+        continue
+      }
+      foreach other [$net getITerms] {
+        set driver [plain [[$other getInst] getName]]
+        if { [$other isOutputSignal] && [dict exists $module_of $driver] && [string match *_tie* $driver] } {
+          miss "used $name/$pin is still tied by $driver"
+        }
+      }
+    } elseif { [$iterm isOutputSignal] } {
+      if { $net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+        miss "used $name/$pin reaches nothing"
+      }
+    }
+  }
+}
+
+dict for {name inst} $found {
+  if { [dict exists $used $name] } {
+    continue
+  }
   set module [dict get $module_of $name]
   set is_tie [string match *tie* [[$inst getMaster] getName]]
   foreach iterm [$inst getITerms] {
@@ -246,11 +342,16 @@ proc region { x y } {
 set centres [dict create]
 set sums    [dict create]
 dict for {name inst} $found {
+  if { [dict exists $used $name] } {
+    continue
+  }
   set box [$inst getBBox]
   dict lappend sums [dict get $module_of $name] \
     [list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]]
 }
-set regions [dict create]
+set regions     [dict create]
+set region_left [dict create]
+set region_used [dict create]
 set module_rows {}
 foreach module $module_list {
   if { ![dict exists $sums $module] } {
@@ -265,11 +366,18 @@ foreach module $module_list {
   set count [llength [dict get $sums $module]]
   set cx [expr { $sx / $count }]
   set cy [expr { $sy / $count }]
+  set taken 0
+  foreach key [dict keys $used_by_module "$module *"] {
+    incr taken [dict get $used_by_module $key]
+  }
   dict lappend centres [dict get $domain_of $module] [list $cx $cy $module]
   if { $macro_east ne "" } {
-    dict incr regions "[region $cx $cy]|[dict get $domain_of $module]"
+    set key "[region $cx $cy]|[dict get $domain_of $module]"
+    dict incr regions $key
+    dict incr region_left $key $count
+    dict incr region_used $key $taken
     lappend module_rows [list $module [dict get $domain_of $module] [expr { $cx / $dbu }] [expr { $cy / $dbu }] \
-                          $count [region $cx $cy]]
+                          $count [region $cx $cy] $taken]
   }
 }
 
@@ -319,29 +427,74 @@ foreach clock [lsort -unique [dict values $domain_of]] {
 # Report
 # ----------------------------------------------------------------------------
 
+# With USED, the kinds, regions and modules count the cells left and the
+# cells used apart, and the used spares are listed with their function.
+set used_by_kind [dict create]
+dict for {key count} $used_by_module {
+  dict incr used_by_kind [lindex $key 1] $count
+}
+set with_used [expr { [dict size $used] > 0 }]
+set used_found 0
+foreach row $used_rows {
+  if { [dict exists $found [lindex $row 0]] } {
+    incr used_found
+  }
+}
+
 set report [open $::env(REPORT) w]
 foreach channel [list stdout $report] {
   puts $channel "# Spare cells of $stage, [file tail $::env(DATABASE)], against [file tail $::env(PLAN)]"
   puts $channel "# Written by scripts/check_spares.tcl (make spare-check); module centres are the mean of the cells' centres, in um from the die's origin"
   puts $channel [format "modules %d, cells %d of %d planned" [llength $module_list] [dict size $found] [dict size $plan]]
-  puts $channel [format "%-10s %6s" kind cells]
-  foreach kind [lsort [dict keys $by_kind]] {
-    puts $channel [format "%-10s %6d" $kind [dict get $by_kind $kind]]
-  }
-  puts $channel [format "%-26s %-9s %7s" region clock modules]
-  foreach key [lsort [dict keys $regions]] {
-    lassign [split $key |] region clock
-    puts $channel [format "%-26s %-9s %7d" $region $clock [dict get $regions $key]]
+  if { $with_used } {
+    puts $channel "# Used spares from [file tail $::env(USED)]; centres, regions and distances count the cells left"
+    puts $channel [format "used %d, left %d" $used_found [expr { [dict size $found] - $used_found }]]
+    puts $channel [format "%-10s %6s %6s" kind left used]
+    foreach kind [lsort [dict keys [dict merge $by_kind $used_by_kind]]] {
+      puts $channel [format "%-10s %6d %6d" $kind [expr { [dict exists $by_kind $kind] ? [dict get $by_kind $kind] : 0 }] \
+        [expr { [dict exists $used_by_kind $kind] ? [dict get $used_by_kind $kind] : 0 }]]
+    }
+    puts $channel [format "%-26s %-9s %7s %6s %6s" region clock modules left used]
+    foreach key [lsort [dict keys $regions]] {
+      lassign [split $key |] region clock
+      puts $channel [format "%-26s %-9s %7d %6d %6d" $region $clock [dict get $regions $key] \
+        [dict get $region_left $key] [dict get $region_used $key]]
+    }
+  } else {
+    puts $channel [format "%-10s %6s" kind cells]
+    foreach kind [lsort [dict keys $by_kind]] {
+      puts $channel [format "%-10s %6d" $kind [dict get $by_kind $kind]]
+    }
+    puts $channel [format "%-26s %-9s %7s" region clock modules]
+    foreach key [lsort [dict keys $regions]] {
+      lassign [split $key |] region clock
+      puts $channel [format "%-26s %-9s %7d" $region $clock [dict get $regions $key]]
+    }
   }
   puts $channel [format "%-9s %7s %9s %13s  %s" clock modules registers largest_um register]
   foreach row $distance_rows {
     lassign $row clock modules registers worst name
     puts $channel [format "%-9s %7d %9d %13.1f  %s" $clock $modules $registers $worst $name]
   }
+  if { $with_used } {
+    puts $channel [format "%-26s %-18s %-14s %s" used master module function]
+    foreach row $used_rows {
+      puts $channel [format "%-26s %-18s %-14s %s" {*}$row]
+    }
+  }
   if { $channel eq $report } {
-    puts $channel [format "%-14s %-9s %9s %9s %6s  %s" module clock x_um y_um cells region]
-    foreach row $module_rows {
-      puts $channel [format "%-14s %-9s %9.1f %9.1f %6d  %s" {*}$row]
+    if { $with_used } {
+      puts $channel [format "%-14s %-9s %9s %9s %6s %6s  %s" module clock x_um y_um left used region]
+      foreach row $module_rows {
+        lassign $row module clock x y count region taken
+        puts $channel [format "%-14s %-9s %9.1f %9.1f %6d %6d  %s" $module $clock $x $y $count $taken $region]
+      }
+    } else {
+      puts $channel [format "%-14s %-9s %9s %9s %6s  %s" module clock x_um y_um cells region]
+      foreach row $module_rows {
+        lassign $row module clock x y count region
+        puts $channel [format "%-14s %-9s %9.1f %9.1f %6d  %s" $module $clock $x $y $count $region]
+      }
     }
   }
   foreach text [lrange $misses 0 49] {
