@@ -39,4 +39,5 @@ eco-bench: eco-src
 eco-synth: eco-src
 	$(MAKE) --no-print-directory synth DESIGN=$(ECO_DESIGN) BUILD=$(ECO_BUILD)
 
+include make/eco_layout.mk
 include make/eco_checks.mk
