@@ -33,15 +33,38 @@ branches_percent        = 97.71
 # Frozen layout
 # ============================================================================
 # L9's final DEF stands for its routed database, which sign-off's tools
-# can't read. Cells, pins, outline and ports stay as they are. The check
-# holds every wire, via and fill shape on the layers listed as well, so the
-# nets that the ECO rewires, and no others, are named under except as the
-# check prints them.
+# can't read. Cells, pins, outline and ports stay as they are, and every
+# wire, via and fill shape on every routing and supply layer too, except on
+# the nets below. Those are the nets that the ECO connects (the new nets,
+# named after the RTL's terms, the functional nets that they tap or drive,
+# the clock leaf, reset and scan enable of the used spare flop, its chain
+# neighbour, and the three modules' tie nets), and twelve untouched nets
+# whose wires ran over an output pin of a used spare, which the router
+# needed to reach. Metal fill is taken out only within 0.42 um of the new
+# shapes, on Metal2 to Metal4, and none is added.
 [frozen]
 start  = "build/final/mhb_core.def"
 keep   = ["base_layers", "pins", "pin_order", "outline", "ports"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
-reason = "release 1.3 wires its new deskew lock logic from L9's spare cells of the link domain in metal alone, and the nets under except are the ones it rewires"
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
+          "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = [
+  # new nets of the change
+  "u_deskew.strike*", "u_deskew.marker_*",
+  # tapped and driven functional nets
+  "_09969_", "_10037_", "_10128_", "_10129_", "_10170_", "_10216_", "_10264_", "_10313_",
+  "_10314_", "_10358_", "_10401_", "_10402_", "_10443_", "_10485_", "_10486_", "_10487_",
+  # clock, reset, scan enable and scan neighbour of the strike register
+  "clknet_leaf_112_link_clk", "net50531", "net53798", "u_deskew.g_entry[3].stored0[30]",
+  # tie nets of the used modules
+  "spare_link_02_tie*", "spare_link_06_tie*", "spare_link_24_tie*",
+  # untouched nets over a used spare's output pin
+  "_01783_", "clknet_leaf_12__00725_", "net53188", "net54148", "net57429", "net9086",
+  "u_deskew.current0[28]", "u_deskew.current0[32]", "u_deskew.g_entry[16].stored0[31]",
+  "u_deskew.g_entry[17].stored0_idle", "u_deskew.g_entry[23].stored0_idle", "u_deskew.previous0[17]",
+  # fill cleared beside the new wires
+  "fill",
+]
+reason = "release 1.3 wires its deskew lock change onto three spare modules of the link domain in metal alone; only the nets that it connects, and the untouched nets that covered a used spare's output pin, are rewired, and fill is cleared only beside the new wires"
 
 # ============================================================================
 # Memories
