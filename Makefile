@@ -290,16 +290,19 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/$(TOP).bench -j $(THREADS)
 
 # Whole flow to GDS and the hand-off views, the own checks, every sign-off
-# check, and then the timing models against that run. Release 1.3's ECO
-# follows in the same way on its own layout (make/eco_checks.mk).
-signoff: layout
+# check, and then the timing models against that run, for release 1.2's
+# layout L9 and for the ECO's layout L10 (make/eco_checks.mk). The two
+# levels share only L9's layout, so make -j2 runs them side by side.
+.PHONY: signoff-base
+signoff: signoff-base signoff-eco
+
+signoff-base: layout
 	$(MAKE) views
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v
 	$(MAKE) xcheck xcheck-netlist XCHECK_NETLIST=$(FINAL_DIR)/$(TOP).v
 	$(MAKE) rules-check clock-check abstract-check spare-check
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(MAKE) model-check
-	$(MAKE) signoff-eco
 
 # The kit's density rules and extra DRC rules on the final GDS, from a copy
 # of the sign-off configuration with both switched on. They stay out of make

@@ -116,7 +116,7 @@ fault-eco-spare-removed:
 # The layout, its views, the own checks on it, every sign-off check, and
 # then the timing models against that run and the mask record. Its outputs
 # stay apart from release 1.2's.
-signoff-eco:
+signoff-eco: layout
 	$(MAKE) eco-layout
 	$(MAKE) eco-views
 	$(MAKE) eco-scan-shift
@@ -125,3 +125,21 @@ signoff-eco:
 	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_RUN) -j $(THREADS)
 	$(MAKE) eco-model-check
 	$(MAKE) eco-xor
+
+# ============================================================================
+# Picture of the patched area
+# ============================================================================
+# Drawn from L10's final DEF, as layout-images draws the base layout.
+ECO_IMAGE     := doc/images/$(TOP)_eco_area.png
+ECO_IMAGE_DIR := $(CURDIR)/$(ECO_BUILD)/image
+
+.PHONY: eco-image
+eco-image:
+	test -f $(ECO_FINAL_DIR)/$(TOP).def || { echo "eco-image: run make eco-layout first"; exit 1; }
+	mkdir -p $(ECO_IMAGE_DIR)
+	QT_QPA_PLATFORM=offscreen ECO_DEF=$(CURDIR)/$(ECO_FINAL_DIR)/$(TOP).def \
+	  ECO_SPARES=$(CURDIR)/$(ECO_FINAL_DIR)/spares_used.txt ECO_FREED=$(ECO_LAYOUT_DIR)/freed_gates.txt \
+	  ECO_PATCHED=$(ECO_LAYOUT_DIR)/patched_nets.txt ECO_RELEASED=$(ECO_LAYOUT_DIR)/released_nets.txt \
+	  ECO_IMAGE=$(CURDIR)/$(ECO_IMAGE) \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=2 LOG_DIR=$(ECO_IMAGE_DIR) \
+	  run OPENROAD_EXE=$$(command -v openroad) RUN_SCRIPT=$(CURDIR)/eco/area_image.tcl RUN_LOG_NAME_STEM=area_image
