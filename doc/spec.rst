@@ -389,6 +389,12 @@ master and with its dont_touch flag, every module with the full mix, every
 input tied by its own module's ties, no output or pin reaching other logic or
 a clock net, and every register within the distance.
 
+Release 1.3 uses 24 spare cells of link modules 06, 24 and 02 in the north
+band (section 13), which leaves 900 of the 924 cells. Its spare check
+takes the plan less the used cells, and requires those to be connected and
+no longer tied. Counted over the cells left, the largest distances from a
+register to a module of its clock are those of L9.
+
 10 Manufacturability rules
 ==========================
 
@@ -458,21 +464,41 @@ Release 1.3 is layout L9 of release 1.2 with the deskew lock change of
 section 3 made in the metal and via layers alone, as it would be once the
 masks of release 1.2 exist. Release 1.2's RTL, testbench, constraints and
 flow scripts stay as they are, so make rebuilds L9 from them, and the change
-is kept apart in eco/:
+is kept apart in eco/ as two patches and the layout scripts. make applies
+the patches to a copy of the sources in the build folder and synthesizes the
+copy, whose netlist the ECO's equivalence check takes as the reference.
 
-=====================  =========================================================
-File                   Content
-=====================  =========================================================
-``eco/rtl.patch``      the RTL change of mhb_deskew
-``eco/bench.patch``    the testbench, model and case changes that test it
-``eco/*.tcl``          the layout change on L9's routed database
-=====================  =========================================================
+The layout change starts from L9's final database as a flow variant of its
+own, layout L10. It finds the deskew unit's marker, compare and ready nets by
+function, and wires the new logic onto the spare modules nearest the lock
+register. A first form spread the five slot steps over five modules and
+missed setup at the slow corner by 2.35 ns on the 150 to 400 um hops
+between them, so the steps are packed into the two nearest modules, with
+their buf_4 cells on the two long hops, and end on the four gates of the old
+mismatch term, which the change frees beside the lock logic. The table
+gives the cells that the change uses.
 
-make applies both patches to a copy of the sources in the build folder and
-synthesizes the copy. The layout change starts from L9's final database as a
-flow variant of its own, L10, and connects the new logic onto spare cells of
-the link domain beside the deskew unit's lock registers. No cell is added,
-removed, moved or resized. A sign-off configuration of its own, with the same
-limits, holds L10 to L9 in a frozen check (the same cells in the same places,
-the same pins, outline and ports, changes in metal and via layers only) and
-proves L10's netlist equal to the synthesized copy.
+==============  =========  =======================================  ================
+Module          Distance   Cells used                               Function
+==============  =========  =======================================  ================
+spare_link_06   118.0 um   2 inv, 2 nand2, 2 nor2, mux2, a21oi,      slots 0 and 1
+                           buf_4
+spare_link_24   146.9 um   2 inv, 2 nand2, 2 nor2, mux2, a21oi,      slots 2 and 3
+                           xor2, buf_4
+spare_link_02   238.6 um   inv, xor2, a21oi, nor2, sdfrbpq           slot 4, strike
+Lock logic      -          inv, nand2, nand3, nor2b (freed)          loss of lock
+==============  =========  =======================================  ================
+
+Distances are from the lock register to the module's centre. The strike flop
+takes the lock register's clock leaf, reset and scan enable nets, and scan
+chain 3 is cut between two neighbouring deskew registers to take it, so that
+chain holds one flop more. No cell is added, removed, moved or resized, and
+no hold repair was needed.
+
+The patched nets are routed with every other net held, and their wiring is
+spliced into the database. Twelve untouched nets whose wires covered an
+output pin of a used spare are routed again with them. Metal fill is cleared
+only within 0.42 um of the new shapes. The ECO's sign-off configuration
+holds L10 to L9 in a frozen check: the same cells in the same places, the
+same pins, outline and ports, and the same shapes on every routing and
+supply layer except on the nets that the change wires.
