@@ -99,7 +99,50 @@ S6    a pixel reset with the toggle already at 0 gives the  high      64 pixel c
                                                                       are at least 64 clocks apart
 ====  ====================================================  ========  ====================================================  ==============================  ===========
 
-4 Results in the release run
+4 Cases of the release 1.3 change
+=================================
+
+Release 1.3's change of the deskew lock rule and its making in metal alone
+were read for cases that could fail before any of it was written. The rule
+is in the interface specification, section 2.3, and the engineering change
+in the block specification, section 13. The table gives each case, what
+covers it and its result in the ECO's release run R5 (release 1.3, layout
+L10). The bench runs are those of the ECO's patched testbench.
+
+====  ====================================================  ========  ====================================================  ==============================  ===========
+No.   Failing case                                          Severity  Fix or outcome                                        Covered by                      Result
+====  ====================================================  ========  ====================================================  ==============================  ===========
+E1    one bit error in one lane's AM stops the link side,   high      lock is lost only at the second unmatched marker      test=errors, 74.25 and          pass
+      and the TV loses the picture while both lanes stay              with no matched pair between; a lone marker passes    18.5625 MHz; fails on release
+      aligned                                                         and is ignored between packets                        1.2's RTL
+E2    a marker error that changes the lane's running        medium    stated: the next character is a disparity error,      test=errors                     pass
+      disparity costs the next header                                 so the packet whose SOP or header it is is lost
+                                                                      while lock holds
+E3    one lane's AM received as a data character            medium    lock holds; the AM and the data character are         test=errors                     pass
+                                                                      ignored between packets
+E4    a change of lane skew is found only at the next AM    medium    stated for either rule; the new rule passes at most   test=skew, moves of 1, 4, 5     pass
+      pair, up to 8,192 characters later                              the 110 characters between that pair's markers        and 110 characters, one and
+                                                                                                                            two words; planted faults
+E5    unmatched markers in two pairs with no matched pair   medium    lock lost at the second; a matched pair between       test=errors                     pass
+      between, or unmatched, matched, unmatched                       clears the count
+E6    a lane loses alignment while the count is empty       high      lock is lost at once, as before                       test=link_reset; planted fault  pass
+E7    a link reset or a new gain leaves the count at one    medium    the count is empty while the output is not ready,     test=link_reset                 pass
+                                                                      so at every gain, and the link reset clears it
+E8    an island packet whose header meets a stopped link    low       stated: dropped whole (interface specification,       test=islands; kills mutant 106  pass
+      side and ends after it runs again (mutant 106)                  section 2.4)
+E9    an ECO script in flow/eco/ runs inside the base       high      the ECO's scripts stay in eco/ and L10 is a flow      frozen check of the ECO's       pass
+      build, so the frozen check compares L10 with itself             variant of its own, started from L9's database        sign-off against L9's DEF;
+                                                                                                                            L9's DEF rebuilt byte for byte
+E10   an RTL change in place leaves release 1.2             high      the RTL and test changes are patches that make        release 1.2's sign-off in       pass
+      unbuildable from this commit and unsigned                       applies to a copy                                     make signoff; lock check
+E11   incremental routing moves untouched wires and clock   high      the patched nets are routed with every other net      frozen check over every         pass
+      trunks                                                          held and spliced in; twelve nets over a used          routing and supply layer, with
+                                                                      spare's output pin are named                          the nets named; rules check
+E12   the new logic spread over distant spares misses       high      the slot chain is packed into the two nearest         slack check of the ECO's        pass
+      setup                                                           modules, with their buf_4 on the long hops            sign-off
+====  ====================================================  ========  ====================================================  ==============================  ===========
+
+5 Results in the release run
 ============================
 
 R4 rebuilt layout L9 from a clean checkout of release 1.2 and ran the whole
