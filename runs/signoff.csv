@@ -14,3 +14,18 @@ mhb_core,setup_slack_ns,1.5693
 mhb_core,synth_cells,31227
 mhb_core,timed_endpoints,40897
 mhb_core,wire_length_um,2.98484e+06
+mhb_core_eco,bench_cycles,32812
+mhb_core_eco,bench_lb_words_per_kcycle,1000
+mhb_core_eco,cell_area_um2,914790
+mhb_core_eco,core_area_um2,3.92548e+06
+mhb_core_eco,die_area_um2,4.01078e+06
+mhb_core_eco,excepted_endpoints,4760
+mhb_core_eco,exceptions,14
+mhb_core_eco,hold_slack_ns,0.062144
+mhb_core_eco,max_delays_ns,68.535
+mhb_core_eco,period_ns,8.333
+mhb_core_eco,power_mw,27.6585
+mhb_core_eco,setup_slack_ns,0.374584
+mhb_core_eco,synth_cells,30216
+mhb_core_eco,timed_endpoints,40903
+mhb_core_eco,wire_length_um,2.98908e+06
