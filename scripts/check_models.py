@@ -98,10 +98,21 @@ def read_signoff_run(folder, def_file):
         data = json.loads(report.read_text())
     except json.JSONDecodeError as error:
         raise CheckError(f"{report} is unread: {error}")
-    recorded = {pathlib.PurePath(name).name: value for name, value in data.get("inputs", {}).items()}
-    if pathlib.Path(def_file).name not in recorded:
+    # A frozen check lists its start layout among the inputs too, often under
+    # the same file name, so the path decides before the name does.
+    inputs = data.get("inputs", {})
+    wanted = pathlib.PurePath(def_file).as_posix()
+    recorded = [value for name, value in inputs.items()
+                if pathlib.PurePath(name).as_posix() == wanted
+                or pathlib.PurePath(name).as_posix().endswith("/" + wanted)]
+    if not recorded:
+        recorded = [value for name, value in inputs.items()
+                    if pathlib.PurePath(name).name == pathlib.PurePath(def_file).name]
+    if not recorded:
         raise CheckError(f"{report} does not list {def_file} among its inputs")
-    if recorded[pathlib.Path(def_file).name] != sha256(def_file):
+    if len(set(recorded)) > 1:
+        raise CheckError(f"{report} lists several layouts that could be {def_file}")
+    if recorded[0] != sha256(def_file):
         raise CheckError(f"the sign-off run in {folder} timed another layout than {def_file}")
     return data.get("verdict", "?")
 
