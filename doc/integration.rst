@@ -13,7 +13,8 @@ registers and protocols are defined in the interface specification, and its
 structure and budgets in the block specification. These notes give what the
 chip needs to place, connect, clock, power and test the block.
 
-These notes describe release 1.2, at the release commit given in the README.
+These notes describe release 1.2, at the release commit given in the README,
+and section 12 gives what release 1.3 changes.
 Release 1.2 adds 66 spare modules in the base layers (section 11), so that a
 small fix after the masks are made changes only metal and via layers. Its
 RTL, ports, outline and unit floorplan are those of release 1.1, which
@@ -550,7 +551,86 @@ routed and filled database: 189.5 um for link_clk, 180.1 um for pix_clk and
 read-register fences of the centre channel, and the two bypass modules of
 the corridor in the bypass stage regions.
 
-12 Not analysed at this level
+12 Release 1.3
+==============
+
+Release 1.3 is layout L10: release 1.2's layout L9 with a change of the
+deskew lock rule made in the metal and via layers alone, on L9's spare
+cells. Everything in sections 1 to 11 holds for L10 as written for L9,
+except what this section gives. The figures here come from SO11, the
+ECO's whole sign-off run on L10, and the release run R5.
+
+Function. Lock is lost at the second unmatched alignment marker with no
+matched pair between them, where release 1.2 lost it at the first, so a
+single bit error in one lane's marker no longer stops the link side and
+the TV no longer loses the picture (interface specification, section 2.3).
+Loss of either lane's alignment still loses lock at once. Nothing else of
+the block's function changes.
+
+Pins and abstract. Nothing changes at the pins: the LEF abstract of L10
+(views/eco/mhb_core.lef) equals L9's, and the ports, pin shapes, pin order,
+outline and supply pins are those of L9, as the ECO's frozen check shows.
+
+Masks. The change needs eight masks of release 1.2 made again. The layer
+XOR of the two GDS files gives these layers, and no other:
+
+==========  ================================================
+Layers      Change
+==========  ================================================
+Via1        new vias of the patched nets
+Metal2      new wires, fill cleared beside them
+Via2        new vias of the patched nets
+Metal3      new wires, fill cleared beside them
+Via3        new vias of the patched nets
+Metal4      new wires, fill cleared beside them
+Via4        new vias of the patched nets
+Metal5      new wires
+==========  ================================================
+
+Activ, GatPoly, Cont, the implants, the wells, Metal1, TopVia1 and
+TopMetal1 are unchanged. The whole report is runs/gds_xor_l10.txt.
+
+Timing models. L10's models and parasitics replace L9's (views/eco/ against
+views/). The port arcs move by at most 0.037 ns, most of that on the
+link_clk insertion (max_clock_tree_path) and the scan_in[2] constraints.
+The link_clk minimum period of the slow model rises from 6.764 to 7.961 ns,
+since the new lock logic is now the block's worst link path, with 0.375 ns
+of setup slack against L9's 1.569 ns. That path lies inside the block, so
+the chip's own timing is not affected by it.
+
+====================================  ==============  ==============
+Figure                                L9 (SO9)        L10 (SO11)
+====================================  ==============  ==============
+Setup slack, slow, func               1.569 ns        0.375 ns
+Hold slack, fast                      0.066 ns        0.062 ns
+Power at the workload                 27.64 mW        27.66 mW
+Registers on the scan chains          8,939           8,940
+====================================  ==============  ==============
+
+Scan. The strike register is a used spare flop on chain 3, which holds
+1,290 registers in L10 against 1,289 in L9. A full load still takes 1,290
+shift cycles.
+
+Spares. The change uses 24 spare cells of three link modules in the north
+band, and four gates of the old lock logic that it frees. The table lists
+the three modules, and the spare check of L10 counts the rest: 900 cells,
+with every other module whole.
+
+==============  ======================================  =====================
+Module          Used                                    Left
+==============  ======================================  =====================
+spare_link_06   2 inv, 2 nand2, 2 nor2, mux2, a21oi,     xor2, sdfrbpq, ties
+                buf_4
+spare_link_24   2 inv, 2 nand2, 2 nor2, mux2, a21oi,     sdfrbpq, ties
+                xor2, buf_4
+spare_link_02   inv, xor2, a21oi, nor2, sdfrbpq          2 nand2, nor2, inv,
+                                                         mux2, buf_4, ties
+==============  ======================================  =====================
+
+Per region, the north band keeps 298 of its 322 link spare cells, and the
+other regions all of theirs.
+
+13 Not analysed at this level
 =============================
 
 The following were not analysed for the block, and stay with the chip or are
