@@ -616,16 +616,23 @@ band, and four gates of the old lock logic that it frees. The table lists
 the three modules, and the spare check of L10 counts the rest: 900 cells,
 with every other module whole.
 
-==============  ======================================  =====================
-Module          Used                                    Left
-==============  ======================================  =====================
-spare_link_06   2 inv, 2 nand2, 2 nor2, mux2, a21oi,     xor2, sdfrbpq, ties
+==============  ======================================  ===============  =====================
+Module          Used                                    Function         Left
+==============  ======================================  ===============  =====================
+spare_link_06   2 inv, 2 nand2, 2 nor2, mux2, a21oi,     slots 0 and 1    xor2, sdfrbpq, ties
                 buf_4
-spare_link_24   2 inv, 2 nand2, 2 nor2, mux2, a21oi,     sdfrbpq, ties
+spare_link_24   2 inv, 2 nand2, 2 nor2, mux2, a21oi,     slots 2 and 3    sdfrbpq, ties
                 xor2, buf_4
-spare_link_02   inv, xor2, a21oi, nor2, sdfrbpq          2 nand2, nor2, inv,
-                                                         mux2, buf_4, ties
-==============  ======================================  =====================
+spare_link_02   inv, xor2, a21oi, nor2, sdfrbpq          slot 4, strike   2 nand2, nor2, inv,
+                                                                          mux2, buf_4, ties
+Lock logic      _32593_ inv, _32592_ nand2, _32421_      loss of lock     -
+                nand3, _32594_ nor2b (freed)
+==============  ======================================  ===============  =====================
+
+The cells of each slot count that slot's unmatched and matched markers into
+the strike chain, and the lock logic's freed gates combine the slots into
+the loss of lock. build/eco/final/spares_used.txt, written by
+`make eco-layout`, gives each used cell's function.
 
 Per region, the north band keeps 298 of its 322 link spare cells, and the
 other regions all of theirs.

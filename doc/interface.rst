@@ -198,9 +198,9 @@ already taken from a video packet stay; a data-island packet that ends so is
 dropped whole. A data-island packet whose header arrives while the link side
 is stopped (section 4.1), with the deskew unit locked again and the pixel side
 yet to acknowledge, is dropped whole when it ends after the link side runs
-again. This happens after a lane alignment loss, since the stop takes about 25
-link clocks at a pixel clock of 18.5625 MHz and the next AM pair is at least
-51 link clocks away. An SOP inside a packet ends the packet as a character error
+again. This happens after a lane alignment loss, since the stop takes up to
+about 25 link clocks at a pixel clock of 18.5625 MHz and the next AM pair is
+at least 51 link clocks away. An SOP inside a packet ends the packet as a character error
 would and starts a new one. A video packet with LS or FS and no payload still
 starts a line.
 
