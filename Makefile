@@ -120,7 +120,7 @@ $(SYNTH_STAMP):
 # unconditional steps, so that the stamps alone decide what is redone.
 # The platform sets its own fill rules over the design's, so the design's
 # are given here.
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) \
   SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) \
@@ -292,9 +292,18 @@ bench:
 # Whole flow to GDS and the hand-off views, the own checks, every sign-off
 # check, and then the timing models against that run, for release 1.2's
 # layout L9 and for the ECO's layout L10 (make/eco_checks.mk). The two
-# levels share only L9's layout, so make -j2 runs them side by side.
+# levels share only L9's layout, so they run side by side once it is built,
+# each in a make of its own; L9's output follows L10's. The flow's own
+# stages must run one at a time, so its make always gets -j1.
 .PHONY: signoff-base
-signoff: signoff-base signoff-eco
+signoff: layout
+	mkdir -p $(BUILD)/signoff
+	status=0; \
+	$(MAKE) --no-print-directory signoff-base > $(BUILD)/signoff/signoff-base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	wait $$base || { echo "signoff: release 1.2's level failed"; status=1; }; \
+	cat $(BUILD)/signoff/signoff-base.log; \
+	exit $$status
 
 signoff-base: layout
 	$(MAKE) views
