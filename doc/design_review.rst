@@ -106,8 +106,9 @@ Release 1.3's change of the deskew lock rule and its making in metal alone
 were read for cases that could fail before any of it was written. The rule
 is in the interface specification, section 2.3, and the engineering change
 in the block specification, section 13. The table gives each case, what
-covers it and its result in the ECO's release run R5 (release 1.3, layout
-L10). The bench runs are those of the ECO's patched testbench.
+covers it and its result in SO11, the ECO's whole sign-off run on layout
+L10, and in R5, which rebuilt L9 and L10 from a clean checkout. The bench
+runs are those of the ECO's patched testbench.
 
 ====  ====================================================  ========  ====================================================  ==============================  ===========
 No.   Failing case                                          Severity  Fix or outcome                                        Covered by                      Result

@@ -46,6 +46,11 @@ SO8       a8c9dd5  sign-off on L9   cut off                                     
 SO9       ae81457  record on L9     see record                                                      release_1_2.rst
 SO10      d5b7cfc  faults on L9     see record                                                      release_1_2.rst
 R4        e58f6f5  release 1.2      1.548 / 2.495 / 2.293  0    0.082   0         0     914,790   release_1_2.rst
+S5        4c87a09  synthesis, ECO   -                      -    -       -         -     630,124   release_1_3.rst
+L10a      4c87a09  GDS, ECO         -1.87 / - / -          -    -       -         0     914,790   release_1_3.rst
+L10       e1d1c5f  GDS, ECO         0.504 / 2.495 / 2.293  0    0.082   -         0     914,790   release_1_3.rst
+SO11      894ce7a  record on L10    see record                                                      release_1_3.rst
+R5        96ee156  make signoff     0.504 / 2.495 / 2.293  0    0.082   -         0     914,790   release_1_3.rst
 ========  =======  ===============  =====================  ===  ======  ========  ====  ========  =========================
 
 S1 and S2 ran on the link layer while it was still being written (the working
@@ -75,6 +80,16 @@ on that first build, cut off when the machine was shut down, and SO9 the
 whole run with --record on the rebuilt L9; SO10 ran its faults check again
 after two of the project's checks were mended. R4 is the release run of release
 1.2: make signoff and a release run of the sign-off command from a clean
-checkout. The README quotes R4.
+checkout. S5 synthesized the patched copy of release 1.3, whose netlist
+is the reference of the ECO's equivalence check. L10a and L10 are the
+metal-only ECO on L9's routed database: L10a, in the working tree of
+4c87a09, spread the new logic over five spare modules and missed setup, and
+L10 packs it into the two nearest. Neither routed globally again, so they
+have no overflow figure. SO11 was the whole sign-off run of the ECO's
+configuration with --record on L10. R5 was to be the release run of
+release 1.3, make signoff, which rebuilds L9 and L10, and a release run of
+the ECO's configuration from a clean checkout; it rebuilt both layouts byte
+for byte, but two of its three sign-off runs stopped on a time-out of the
+routing check. The README quotes R4 for L9 and SO11 for L10.
 Synthesis areas are the netlist's logic cells; layout areas are the
 placed standard cells after the tree and repair, fill aside.
