@@ -107,8 +107,9 @@ were read for cases that could fail before any of it was written. The rule
 is in the interface specification, section 2.3, and the engineering change
 in the block specification, section 13. The table gives each case, what
 covers it and its result in SO11, the ECO's whole sign-off run on layout
-L10, and in R5, which rebuilt L9 and L10 from a clean checkout. The bench
-runs are those of the ECO's patched testbench.
+L10, and in R6, the release run of release 1.3, which rebuilt L9 and L10
+from a clean checkout and signed off both. The bench runs are those of the
+ECO's patched testbench.
 
 ====  ====================================================  ========  ====================================================  ==============================  ===========
 No.   Failing case                                          Severity  Fix or outcome                                        Covered by                      Result
@@ -173,6 +174,9 @@ and R4 counted 29,513 logic cells.
 
 Release 1.0's release run R2 on layout L5 gave the same results for every
 finding (runs/release_1_0.rst), and release 1.1's release run R3 on layout
-L8 likewise (runs/release_1_1.rst). L8 adds clock gates at the source and the
+L8 likewise (runs/release_1_1.rst). Release 1.3's release run R6 rebuilt L9
+equal to R4's and gave R4's results for every finding of sections 2 and 3
+on it, and SO11's results for every case of section 4 on L10
+(runs/release_1_3.rst section 7). L8 adds clock gates at the source and the
 other power changes of runs/power_recovery.rst to L5's design, and L9 adds
 the spare cells to L8's layout, with the same RTL.

@@ -558,8 +558,9 @@ Release 1.3 is layout L10: release 1.2's layout L9 with a change of the
 deskew lock rule made in the metal and via layers alone, on L9's spare
 cells. Everything in sections 1 to 11 holds for L10 as written for L9,
 except what this section gives. The figures here come from SO11, the
-ECO's whole sign-off run on L10, whose layout R5 rebuilt byte for byte
-from a clean checkout.
+ECO's whole sign-off run on L10 with --record; release 1.3's release run
+R6 (commit 96e045e) rebuilt L10 byte for byte from a clean checkout and
+gave the same figures.
 
 Function. Lock is lost at the second unmatched alignment marker with no
 matched pair between them, where release 1.2 lost it at the first, so a

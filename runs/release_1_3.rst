@@ -1,8 +1,8 @@
 ===========================================================
-Run record: deskew lock change in metal alone (L10 to R5)
+Run record: deskew lock change in metal alone (L10 to R6)
 ===========================================================
 
-:Runs: S5, L10a, L10, SO11, R5 (not completed)
+:Runs: S5, L10a, L10, SO11, R5 (not completed), R6
 :Starting point: R4 (release 1.2, commit e58f6f5, layout L9)
 
 1 Target
@@ -240,8 +240,11 @@ Metal5     19          188.31     -           -
 The change therefore needs eight masks of release 1.2 made again: Via1 to
 Via4 and Metal2 to Metal5.
 
-7 Release run R5
-================
+7 Release runs R5 and R6
+=========================
+
+7.1 R5
+------
 
 A first attempt ran `make -j2 signoff` on a clean clone of cd4533e, to run
 the two levels side by side. make handed its second job slot to the flow's
@@ -275,12 +278,77 @@ ECO's release run                        ERROR routing, the same time-out at 4,7
                                          stopped, since it could no longer pass
 =======================================  ==================================================
 
-In SO11 the routing check took 3,460 s in all beside a CI run, and R4 ran
-two sign-off runs side by side without a time-out. With three sign-off runs
-and CI at once, the check of tile 46 in each ran for 22 to 30 minutes.
-Release 1.3 is therefore not yet released: the release run is to be made
-again from a clean checkout with the sign-off runs one after the other.
-Release 1.2 stays the signed-off release.
+The routing check runs the router's rule check over the whole die twice,
+in tiles of 37 and of 46.3 um, each in one openroad session of four threads
+under the sign-off command's limit of 30 minutes. With three sign-off runs
+and CI at once, the second session of two runs passed that limit. R5 was
+therefore not a release run, and its release was made again as R6.
+
+7.2 R6
+------
+
+R6 cloned 96e045e, the commit after 96ee156 that adds this record and
+changes no source, script or configuration, into an empty folder, with
+build/ a link to an empty folder, an empty HOME and an environment of PATH,
+PDK_ROOT, FLOW_HOME and TMPDIR alone. It ran the two steps one after the
+other on the same build:
+
+::
+
+    make signoff THREADS=4
+    signoff run signoff/mhb_core_eco.toml --release -j 8 --out build/signoff/mhb_core_eco.release
+
+A density run on L10 (section 8) ran beside the first 37 minutes of make
+signoff at the lowest priority and was then stopped; nothing else ran
+beside R6.
+
+=======================================  ==================================================
+Step                                     Result
+=======================================  ==================================================
+L9 rebuilt from release 1.2's RTL and    routed DEF MD5 5f6900172af905082df4fa7d008c8bb8,
+scripts                                  equal to R4's; synthesized and routed netlists
+                                         equal to SO11's build
+L10 rebuilt on it                        DEF (MD5 0421bb573b4047ffe8279b041cdc4c27),
+                                         netlist and patched synthesis equal to SO11's
+                                         byte for byte; views equal to views/eco/
+Own checks of both levels                pass: scan shift 8 of 8 chains, four-state reset
+                                         on RTL and netlist, rules, clocks, abstract,
+                                         spares (L9 at four stages, L10 with the used
+                                         cells), models; L10's mask XOR only metal and
+                                         via layers, as in section 6
+make signoff THREADS=4, 98 min           SIGNOFF PASS mhb_core_eco: 33 passed; not
+                                         applicable: levels. SIGNOFF PASS mhb_core: 32
+                                         passed; not applicable: frozen, levels
+ECO's release run, -j 8, 58 min          SIGNOFF PASS mhb_core_eco: 33 passed; not
+                                         applicable: levels; report.json gives release
+                                         true and no check left out
+=======================================  ==================================================
+
+Every figure of R6's three sign-off runs equals SO11's for L10 and R4's for
+L9 to the digits that this record and the README give: setup slack 0.375
+ns (L10) and 1.569 ns (L9), hold 0.062 and 0.066 ns, power 27.66 and 27.64
+mW. The record check of each run passed 17 of 17 figures against
+runs/signoff.csv, the goals check 4 of 4, the rebuilt check 6 of 6 against
+the committed views of its own layout, and the faults check 10 of 10 (L10)
+and 12 of 12 (L9). The ECO's frozen check passed 19 of 19 items against
+L9's rebuilt DEF, with cells added, removed, resized and moved 0 and
+nets_rerouted 66, and its equivalence check proved L10's netlist equal to
+the patched synthesis (6 of 6). Mutants: 29 of 30 and 19 of 20 on the
+patched RTL (survivors 17 and 99), 29 of 30 and 18 of 20 on release 1.2's
+(survivors 17, 99 and 106). Coverage: 99.08% of lines and 97.89% of
+branches on the patched RTL, 99.08% and 97.71% on release 1.2's. The lock
+check passed in all three runs. runs/signoff_release_1_3.txt holds the
+verdict lines, and runs/worst_paths_l10.rst is written from the release
+run's reports.
+
+The routing check passed in each run, but close to its limit: its second
+session took 26 minutes in both levels of make signoff and 28.5 minutes in
+the release run, for most of which it was the only process running
+(openroad takes four threads at -j 8 as at -j 4). A later release run may stop on it again under
+any load; the README lists this.
+
+Release 1.3 is commit 96e045e, signed off by R6. Release 1.2 (commit
+e58f6f5) stays buildable and signed off from the same checkout.
 
 8 Not run
 =========
@@ -289,6 +357,5 @@ Release 1.2 stays the signed-off release.
   They ran on L9 (D3); L10 differs from it by the new wires and the fill
   cleared beside them (section 6).
 - No hold repair and no timing ECO ran; none was needed.
-- The release run of release 1.3 (section 7).
 - The model check matches the sign-off run's layout by its path; pointed
   at a layout that the run only read as its frozen start, it would pass.
