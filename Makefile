@@ -325,7 +325,7 @@ drc-extra:
 	grep -q '^extra_rules = false$$' $(SIGNOFF_CONFIG)
 	sed 's/^extra_rules = false$$/extra_rules = true\ndensity = true/' $(SIGNOFF_CONFIG) > $(DRC_EXTRA_CONFIG)
 	signoff validate $(DRC_EXTRA_CONFIG)
-	signoff run $(DRC_EXTRA_CONFIG) --only drc --out $(DRC_EXTRA_OUT) -j $(THREADS) 2>&1 | tee $(BUILD)/drc_extra/run.log
+	signoff run $(DRC_EXTRA_CONFIG) --only drc --out $(DRC_EXTRA_OUT) -j $(THREADS) 2>&1 | tee $(dir $(DRC_EXTRA_CONFIG))run.log
 
 # Workload power by unit, domain and kind, from a whole sign-off run and the
 # layout it read

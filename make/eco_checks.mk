@@ -126,6 +126,14 @@ signoff-eco: layout
 	$(MAKE) eco-model-check
 	$(MAKE) eco-xor
 
+# The kit's density deck and extra DRC rules on L10's GDS, by the recipe of
+# make drc-extra on a copy of the ECO's configuration
+.PHONY: eco-drc-extra
+eco-drc-extra:
+	$(MAKE) --no-print-directory drc-extra SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) \
+	  DRC_EXTRA_CONFIG=$(BUILD)/drc_extra_eco/$(TOP)_eco_drc_extra.toml \
+	  DRC_EXTRA_OUT=$(BUILD)/signoff/$(TOP)_eco.drc_extra
+
 # ============================================================================
 # Picture of the patched area
 # ============================================================================
