@@ -5,6 +5,12 @@
 include = "signoff/mhb_core.limits.toml"
 design  = "design.json"
 
+# Every tool's time-out times six. The routing check's two openroad
+# sessions over the whole die take 20 to 29 minutes of the 30 that the
+# default allows at four threads (release runs R5 and R6), and stopped
+# there when four runs shared the machine.
+patience = 6
+
 # ============================================================================
 # Built files
 # ============================================================================
