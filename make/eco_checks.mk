@@ -32,7 +32,8 @@ ECO_SIGNOFF_RUN    := $(BUILD)/signoff/$(TOP)_eco
 # The recipes of make/views.mk, on L10's database and DEF. The views wait
 # for both files and never start the layout.
 ECO_VIEW_VARS = VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_DEF=$(ECO_FINAL_DEF) \
-                VIEWS_AFTER="$(ECO_RESULTS)/6_final.odb $(ECO_FINAL_DEF)" SIGNOFF_RUN=$(ECO_SIGNOFF_RUN)
+                VIEWS_AFTER="$(ECO_RESULTS)/6_final.odb $(ECO_FINAL_DEF)" SIGNOFF_RUN=$(ECO_SIGNOFF_RUN) \
+                VIEWS_CONFIG=$(ECO_SIGNOFF_CONFIG)
 
 eco-views:
 	$(MAKE) --no-print-directory views $(ECO_VIEW_VARS)

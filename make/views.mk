@@ -25,6 +25,7 @@ VIEWS_RESULTS   := $(FLOW_RESULTS)
 VIEWS_DEF       := $(FINAL_DEF)
 VIEWS_AFTER     := $(FINISH_STAMP)
 SIGNOFF_RUN     := $(BUILD)/signoff/$(TOP)
+VIEWS_CONFIG    := $(SIGNOFF_CONFIG)
 MODEL_CHECK_DIR := $(VIEWS_DIR)/check
 # The netlist is held to the last sign-off run unless SIGNOFF_DETAIL=none,
 # as in a copy of the build made while that run is still writing.
@@ -112,4 +113,4 @@ model-check:
 	  done; \
 	done
 	$(PYTHON) scripts/check_models.py --figures $(MODEL_CHECK_DIR) --signoff $(SIGNOFF_RUN) \
-	  --def $(VIEWS_DEF) --models $(VIEW_MODELS) --signoff-detail $(SIGNOFF_DETAIL)
+	  --config $(VIEWS_CONFIG) --def $(VIEWS_DEF) --models $(VIEW_MODELS) --signoff-detail $(SIGNOFF_DETAIL)

@@ -357,5 +357,11 @@ e58f6f5) stays buildable and signed off from the same checkout.
   They ran on L9 (D3); L10 differs from it by the new wires and the fill
   cleared beside them (section 6).
 - No hold repair and no timing ECO ran; none was needed.
-- The model check matches the sign-off run's layout by its path; pointed
-  at a layout that the run only read as its frozen start, it would pass.
+- The model check in R6 matched the sign-off run's layout by its path;
+  pointed at a layout that the run only read as its frozen start, it
+  would have passed. After R6 the check was changed to take the run's
+  configuration and hold the DEF to its files.def: given L9's DEF against
+  SO11's run it fails ("signoff/mhb_core_eco.toml times
+  build/eco/final/mhb_core.def, not build/final/mhb_core.def"), where the
+  script of R6 passed; given L10's and L9's DEF against their own runs it
+  passes.

@@ -2,7 +2,7 @@
 # ============================================================================
 # check_models.py : model, netlist and sign-off slack by port group
 # ============================================================================
-"""Usage: check_models.py --figures DIR --signoff DIR --def DEF --models MODE_CORNER...
+"""Usage: check_models.py --figures DIR --signoff DIR --config TOML --def DEF --models MODE_CORNER...
 
 Reads the port-group figures that check_models.tcl wrote for each mode and
 corner: the netlist under the hand-off SDC, and the netlist and the timing
@@ -12,7 +12,9 @@ cells). It reads the per-endpoint slack of the last sign-off run too
 hold slack of each group must agree between the netlist and sign-off, and
 between the model and the netlist, within 10 ps or 1%, whichever is larger.
 A missing group, file or figure fails, and so does a sign-off run of
-another layout.
+another layout: the run must be one of the configuration given by --config,
+the DEF must be the one that configuration times (its files.def), and the
+run must list that path among its inputs with the DEF's digest.
 """
 
 import argparse
@@ -21,6 +23,7 @@ import json
 import pathlib
 import re
 import sys
+import tomllib
 
 GROUPS = ["lane", "ecbus", "bypass_in", "tmds", "pll", "bypass_out", "scan"]
 LABELS = {"lane": "lane", "ecbus": "eCBUS", "bypass_in": "bypass in", "tmds": "TMDS",
@@ -90,7 +93,19 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def read_signoff_run(folder, def_file):
+def read_config(config):
+    try:
+        with open(config, "rb") as stream:
+            data = tomllib.load(stream)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise CheckError(f"{config} is unread: {error}")
+    timed = data.get("files", {}).get("def")
+    if not timed:
+        raise CheckError(f"{config} names no files.def")
+    return data.get("name", pathlib.PurePath(config).stem), pathlib.PurePath(timed).as_posix()
+
+
+def read_signoff_run(folder, def_file, config):
     report = folder / "report.json"
     if not report.is_file():
         raise CheckError(f"{report} is missing: no sign-off run to compare with")
@@ -98,16 +113,19 @@ def read_signoff_run(folder, def_file):
         data = json.loads(report.read_text())
     except json.JSONDecodeError as error:
         raise CheckError(f"{report} is unread: {error}")
-    # A frozen check lists its start layout among the inputs too, often under
-    # the same file name, so the path decides before the name does.
-    inputs = data.get("inputs", {})
+    # The configuration decides which layout the run timed: a frozen check
+    # lists its start layout among the inputs too, often under the same file
+    # name, so neither the inputs nor the file name can.
+    name, timed = read_config(config)
+    if data.get("name") != name:
+        raise CheckError(f"the sign-off run in {folder} is of {data.get('name')}, not of {config} ({name})")
     wanted = pathlib.PurePath(def_file).as_posix()
+    if wanted != timed:
+        raise CheckError(f"{config} times {timed}, not {def_file}")
+    inputs = data.get("inputs", {})
     recorded = [value for name, value in inputs.items()
                 if pathlib.PurePath(name).as_posix() == wanted
                 or pathlib.PurePath(name).as_posix().endswith("/" + wanted)]
-    if not recorded:
-        recorded = [value for name, value in inputs.items()
-                    if pathlib.PurePath(name).name == pathlib.PurePath(def_file).name]
     if not recorded:
         raise CheckError(f"{report} does not list {def_file} among its inputs")
     if len(set(recorded)) > 1:
@@ -168,6 +186,7 @@ def main():
     parser.add_argument("--figures", required=True, type=pathlib.Path)
     parser.add_argument("--signoff", required=True, type=pathlib.Path)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--config", required=True, help="the sign-off configuration of the run in --signoff")
     parser.add_argument("--models", required=True, nargs="+")
     parser.add_argument("--signoff-detail", choices=["groups", "none"], default="groups",
                         help="groups: held to sign-off's per-endpoint tables; none: the model and netlist alone")
@@ -177,7 +196,7 @@ def main():
     faults = {"model": 0, "sign-off": 0}
     try:
         if arguments.signoff_detail == "groups":
-            verdict = read_signoff_run(arguments.signoff, arguments.def_file)
+            verdict = read_signoff_run(arguments.signoff, arguments.def_file, arguments.config)
             lines.append(f"Sign-off run {arguments.signoff} ({verdict}), same layout as {arguments.def_file}.")
         else:
             lines.append("The netlist is not held to a sign-off run (--signoff-detail none).")
