@@ -199,6 +199,12 @@ Metal5 minimum of 25% in any window of 800 by 800 um (M5Fil.h), missed in 20
 windows. No other rule, the extra ones and the fill's spacing rules
 included, found a marker.
 
+Run D4 (`make eco-drc-extra`) checked the GDS of L10, the layout of release
+1.3, in the same way. Its new wires and the fill cleared beside them moved
+Metal2 to 36.54%, Metal3 to 38.84% and Metal4 to 40.62%; every other layer
+has the density in the table. D4 found the same 22 markers of the same
+three rules and no other marker (runs/drc_density.txt).
+
 The chip must fill TopMetal2 over the block at the chip level, together with
 its own grid on that layer. Metal5 over the block stays below the kit's
 minimum, because the reserved tracks leave no band wide enough for a filler
@@ -647,8 +653,9 @@ open:
 
 - The kit's extra DRC rules and density are not part of `make signoff` or
   of a whole sign-off run, which ran 590 rules of the deck with no marker
-  in SO9. They ran on L9's GDS in run D3 (`make drc-extra`), which found no
-  marker but those of Metal5 and TopMetal2 density (section 3.4, and the
+  in SO9. They ran on L9's GDS in run D3 (`make drc-extra`) and on L10's in
+  run D4 (`make eco-drc-extra`), each of which found no marker but those of
+  Metal5 and TopMetal2 density (section 3.4, and the
   run record runs/release_1_2.rst). This item lists what stays with the
   chip: the density of those two layers.
 - Fill in the timing. The sign-off extraction does not see the metal fill,

@@ -2,7 +2,7 @@
 Run record: deskew lock change in metal alone (L10 to R6)
 ===========================================================
 
-:Runs: S5, L10a, L10, SO11, R5 (not completed), R6
+:Runs: S5, L10a, L10, SO11, R5 (not completed), R6, D4, SO12
 :Starting point: R4 (release 1.2, commit e58f6f5, layout L9)
 
 1 Target
@@ -298,9 +298,9 @@ other on the same build:
     make signoff THREADS=4
     signoff run signoff/mhb_core_eco.toml --release -j 8 --out build/signoff/mhb_core_eco.release
 
-A density run on L10 (section 8) ran beside the first 37 minutes of make
-signoff at the lowest priority and was then stopped; nothing else ran
-beside R6.
+A first attempt at run D4 (section 8) ran beside make signoff at the
+lowest priority from its 11th to its 37th minute and was then stopped;
+nothing else ran beside R6.
 
 =======================================  ==================================================
 Step                                     Result
@@ -350,12 +350,41 @@ any load; the README lists this.
 Release 1.3 is commit 96e045e, signed off by R6. Release 1.2 (commit
 e58f6f5) stays buildable and signed off from the same checkout.
 
-8 Not run
+8 Density and extra DRC rules (D4)
+==================================
+
+D4 ran the kit's whole DRC deck with its extra rules (862 rules) and its
+density rules on the GDS of L10, by `make drc-extra` on the ECO's
+configuration (the recipe of `make eco-drc-extra`, added after it), in
+SO11's build, at -j 8 in 4,559 s beside SO12. R6's GDS has the same
+layout: scripts/gds_xor.py finds no layer changed between the two. It
+found the 22 markers of D3 on L9 and no other: the global minima of Metal5
+(M5.j) and TopMetal2 (TM2.c), and the Metal5 minimum in 20 windows of 800
+by 800 um (M5Fil.h). Every other part of the deck, the extra rules in six
+parts included, found no marker (runs/drc_density.txt).
+
+==========  ========  ========  ===============  =====================
+Layer       L9 (D3)   L10 (D4)  Kit's limits     Result on L10
+==========  ========  ========  ===============  =====================
+Activ       38.94%    38.94%    35% to 55%       met
+GatPoly     26.37%    26.37%    at least 15%     met
+Metal1      41.00%    41.00%    35% to 60%       met
+Metal2      36.55%    36.54%    35% to 60%       met
+Metal3      38.86%    38.84%    35% to 60%       met
+Metal4      40.65%    40.62%    35% to 60%       met
+Metal5      8.66%     8.66%     35% to 60%       below (M5.j, M5Fil.h)
+TopMetal1   41.53%    41.53%    25% to 70%       met
+TopMetal2   0.00%     0.00%     25% to 70%       below (TM2.c)
+LBE         0.00%     0.00%     at most 20%      met
+==========  ========  ========  ===============  =====================
+
+Metal2 to Metal4 lose 0.01 to 0.03 points to the fill cleared beside the
+new wires; both layers below the kit's minimum stay with the chip, as for
+release 1.2.
+
+9 Not run
 =========
 
-- The kit's density deck and extra DRC rules were not run on L10's GDS.
-  They ran on L9 (D3); L10 differs from it by the new wires and the fill
-  cleared beside them (section 6).
 - No hold repair and no timing ECO ran; none was needed.
 - The model check in R6 matched the sign-off run's layout by its path;
   pointed at a layout that the run only read as its frozen start, it
