@@ -350,6 +350,22 @@ any load; the README lists this.
 Release 1.3 is commit 96e045e, signed off by R6. Release 1.2 (commit
 e58f6f5) stays buildable and signed off from the same checkout.
 
+7.3 After the release: SO12
+---------------------------
+
+After R6 both sign-off configurations set patience = 6 (008128b), which
+allows each tool six times its time-out, 60 minutes for each routing
+session. SO12 ran the whole ECO configuration at 008128b in SO11's build,
+at -j 4 beside run D4 (section 8). The routing check's first session ended
+31 minutes after its command was written and its second 25 minutes after,
+so the first would have reached the earlier limit. SO12 ended SIGNOFF PASS
+with 33 checks and the figures of R6 (setup 0.375 ns, hold 0.062 ns, 27.66
+mW; record 17 of 17, faults 10 of 10). Commits made while SO12 ran
+changed records, the tools README and the model check (3d2b52d); of these
+only the model check runs inside it, in the faults check's copy of the
+project, and there with the sign-off detail off, where the change does
+not act.
+
 8 Density and extra DRC rules (D4)
 ==================================
 

@@ -52,6 +52,7 @@ L10       e1d1c5f  GDS, ECO         0.504 / 2.495 / 2.293  0    0.082   -       
 SO11      894ce7a  record on L10    see record                                                      release_1_3.rst
 R5        96ee156  release, cut     0.504 / 2.495 / 2.293  0    0.082   -         0     914,790   release_1_3.rst
 R6        96e045e  release 1.3      0.504 / 2.495 / 2.293  0    0.082   -         0     914,790   release_1_3.rst
+SO12      008128b  sign-off on L10  see record                                                      release_1_3.rst
 ========  =======  ===============  =====================  ===  ======  ========  ====  ========  =========================
 
 S1 and S2 ran on the link layer while it was still being written (the working
@@ -93,7 +94,9 @@ the ECO's configuration from a clean checkout; it rebuilt both layouts byte
 for byte, but two of its three sign-off runs stopped on a time-out of the
 routing check. R6 is the release run of release 1.3: the same two steps
 from a clean checkout of 96e045e, one after the other, with both layouts
-rebuilt byte for byte and all three sign-off runs ending SIGNOFF PASS. The
-README quotes R4 for L9 and R6 for L10.
+rebuilt byte for byte and all three sign-off runs ending SIGNOFF PASS.
+SO12 was a whole run of the ECO's configuration on L10 with the longer
+time-outs of 008128b, and D4 the density and extra-rule run on L10's GDS.
+The README quotes R4 for L9 and R6 for L10.
 Synthesis areas are the netlist's logic cells; layout areas are the
 placed standard cells after the tree and repair, fill aside.
