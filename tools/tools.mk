@@ -55,5 +55,6 @@ equiv: | $(PLACE_STAMP)
 # ============================================================================
 # Messages the layout recipes look for
 # ============================================================================
-# Global routing printed this when it ended with overflow.
-ROUTE_OVERFLOW_MESSAGE = GRT-9016
+# Global routing printed the first when it ended with overflow, and the
+# second when its incremental passes after the repairs left overflow.
+ROUTE_OVERFLOW_MESSAGE = GRT-9016\|GRT-1288
