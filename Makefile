@@ -52,6 +52,10 @@ FINAL_GDS      := $(FINAL_DIR)/$(TOP).gds
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
+# Flow settings, and the files that they include
+FLOW_CONFIG       ?= flow/config.mk
+FLOW_CONFIG_FILES ?=
+
 SCAN_DIR   := $(BUILD)/scan
 XCHECK_DIR := $(BUILD)/xcheck
 
@@ -67,11 +71,12 @@ XCHECK_DIR := $(BUILD)/xcheck
 FLOW_STAGES := floorplan place cts grt route eco finish
 ECO_EDITS   := $(sort $(wildcard flow/eco/*.tcl))
 
-STAGE_DIGESTS := $(shell $(PYTHON) scripts/stage_digest.py flow/config.mk \
+STAGE_DIGESTS := $(shell $(PYTHON) scripts/stage_digest.py $(FLOW_CONFIG) \
   --stage synth     $(RTL_FILES) $(SDC_FILES) $(DESIGN) scripts/sdc_inline.py tools/synth.tcl tools/tools.mk \
   --stage floorplan @ "@Netlist, constraints and libraries" @Floorplan "@Power grid" \
                     flow/setup_rules.tcl flow/floorplan_size.tcl flow/floorplan.tcl flow/scan_swap.tcl \
                     flow/make_tracks.tcl flow/fastroute.tcl flow/pdn.tcl flow/pdn_stacks.tcl flow/reserved_tracks.tcl \
+                    $(FLOW_CONFIG_FILES) \
   --stage place     @Placement flow/padding.tcl flow/scan_stitch.tcl flow/global_place_post.tcl flow/spare_cells.tcl \
   --stage cts       "@Clock tree and repair" flow/cts.tcl \
   --stage grt       @Routing flow/global_route.tcl tools/clock_trunks.tcl \
@@ -121,7 +126,7 @@ $(SYNTH_STAMP):
 # The platform sets its own fill rules over the design's, so the design's
 # are given here.
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
   WORK_HOME=$(FLOW_WORK) \
   SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) \
   SDC_FILE=$(CURDIR)/$(SYNTH_SDC) \
@@ -226,9 +231,9 @@ FLOORPLAN_CHECK := $(firstword $(wildcard scripts/check_floorplan.*))
 floorplan-check:
 	test -n "$(FLOORPLAN_CHECK)" || { echo "scripts/check_floorplan.* is missing"; exit 1; }
 	if [ "$(suffix $(FLOORPLAN_CHECK))" = .py ]; then \
-	  $(PYTHON) $(FLOORPLAN_CHECK) $(PLACED_DEF) flow/config.mk; \
+	  $(PYTHON) $(FLOORPLAN_CHECK) $(PLACED_DEF) $(FLOW_CONFIG); \
 	else \
-	  DEF=$(PLACED_DEF) CONFIG=flow/config.mk $(LAYOUT_RUN) $(FLOORPLAN_CHECK); \
+	  DEF=$(PLACED_DEF) CONFIG=$(FLOW_CONFIG) $(LAYOUT_RUN) $(FLOORPLAN_CHECK); \
 	fi
 
 # ============================================================================
@@ -244,12 +249,26 @@ RCX_RULES        := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 .PHONY: rules-check clock-check layout-images
 
 rules-check:
-	$(PYTHON) scripts/check_rules.py $(FINAL_DEF) flow/config.mk
+	$(PYTHON) scripts/check_rules.py $(FINAL_DEF) $(FLOW_CONFIG)
 
 clock-check:
 	DATABASE=$(FLOW_RESULTS)/6_final.odb SDC=$(FLOW_RESULTS)/6_final.sdc RCX_RULES=$(RCX_RULES) \
 	  SLOW_LIBS="$(SLOW_LIBS)" TYP_LIBS="$(TYP_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
 	  REPORT=$(FINAL_DIR)/clocks.rpt $(LAYOUT_RUN) scripts/check_clocks.tcl
+
+# The built tree before routing, with wires estimated from the placement,
+# against the tighter bounds that a floorplan must meet to go on to routing
+TRIAL_INSERTION_MAX ?= 2.4
+TRIAL_SKEW_MAX      ?= 0.5
+
+.PHONY: trial-clock-check
+trial-clock-check:
+	mkdir -p $(PLACED_DIR)
+	DATABASE=$(FLOW_RESULTS)/4_cts.odb SDC=$(FLOW_RESULTS)/4_cts.sdc \
+	  RC_SETUP=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+	  SLOW_LIBS="$(SLOW_LIBS)" TYP_LIBS="$(TYP_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	  INSERTION_MAX=$(TRIAL_INSERTION_MAX) SKEW_MAX=$(TRIAL_SKEW_MAX) \
+	  REPORT=$(PLACED_DIR)/clocks_trial.rpt $(LAYOUT_RUN) scripts/check_clocks.tcl
 
 # Spare cells of each stage's database against the plan that the insertion
 # wrote: by kind, ties, connections, regions and register distances. A
@@ -257,7 +276,7 @@ clock-check:
 SPARE_STAGES ?= 3_place 4_cts 5_route 6_final
 SPARE_PLAN   := $(FLOW_RESULTS)/spare_plan.txt
 flow_setting  = $(shell $(PYTHON) -c 'import sys; sys.path.insert(0, "scripts"); \
-                  from check_floorplan import Settings; print(Settings("flow/config.mk")[sys.argv[1]])' $(1))
+                  from check_floorplan import Settings; print(Settings("$(FLOW_CONFIG)")[sys.argv[1]])' $(1))
 
 .PHONY: spare-check
 spare-check:
@@ -391,3 +410,4 @@ model:
 include make/views.mk
 include make/faults.mk
 include make/eco.mk
+include make/compact.mk

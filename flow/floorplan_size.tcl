@@ -71,8 +71,10 @@ if { [env_var_exists_and_non_empty CORE_WIDTH] && [env_var_exists_and_non_empty 
   set source      "derived at $::env(TARGET_UTILIZATION)%"
 }
 
-# Two macro columns, the centre channel and the bypass corridor set the least width.
-set least_width [expr { 2 * $macro_width + $::env(CENTER_CHANNEL_MIN) + $::env(BYPASS_CORRIDOR_WIDTH) }]
+# The macro columns, the centre channel between two of them and the bypass
+# corridor set the least width.
+set columns [expr { [env_var_exists_and_non_empty MACRO_COLUMNS] ? $::env(MACRO_COLUMNS) : 2 }]
+set least_width [expr { $columns * $macro_width + ($columns - 1) * $::env(CENTER_CHANNEL_MIN) + $::env(BYPASS_CORRIDOR_WIDTH) }]
 if { $core_width < $least_width } {
   utl::warn FLW 911 [format "Core width %.1f um is below the %.1f um that the macro columns need; widened." \
     $core_width $least_width]
