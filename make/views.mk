@@ -51,8 +51,10 @@ VIEW_MODEL_COMMANDS = \
   $(VIEW_SESSION) RUN_LOG_NAME_STEM=7_views_$${mode}_$${corner}_model VIEW=timing \
     VIEW_MODE=$$mode VIEW_CORNER=$$corner
 
+# ABSTRACT_ORDER may name an abstract whose pin order on each edge this one keeps.
+ABSTRACT_ORDER ?=
 ABSTRACT_CHECK = $(PYTHON) scripts/check_abstract.py --lef $(VIEWS_DIR)/$(TOP).lef \
-  --def $(VIEWS_DEF) --rules $(RULES_TCL) --tech-lef $(VIEW_TECH_LEF)
+  --def $(VIEWS_DEF) --rules $(RULES_TCL) --tech-lef $(VIEW_TECH_LEF) $(if $(ABSTRACT_ORDER),--order-as $(ABSTRACT_ORDER))
 
 # The abstract's session writes the LEF and the netlist, and OpenROAD
 # extracts the parasitics of every corner from the final DEF, as sign-off

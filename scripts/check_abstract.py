@@ -168,12 +168,43 @@ def check_pin_order(size, pins):
     return [edges.get(number, 0) for number in range(5)]
 
 
+def edge_sequences(size, pins):
+    """Signal pin names on each edge, from the north-west corner clockwise."""
+    width, height = size
+    edges = {"north": [], "east": [], "south": [], "west": []}
+    for name, use, (x1, y1, x2, y2) in pins:
+        if use in ("POWER", "GROUND"):
+            continue
+        x, y = (x1 + x2) / 2, (y1 + y2) / 2
+        distances = {"north": height - y, "east": width - x, "south": y, "west": x}
+        edge = min(distances, key=lambda side: (distances[side], ["north", "east", "south", "west"].index(side)))
+        key = {"north": x, "east": -y, "south": -x, "west": y}[edge]
+        edges[edge].append((key, name))
+    return {edge: [name for _, name in sorted(found)] for edge, found in edges.items()}
+
+
+def check_same_order(size, pins, reference_path):
+    reference_size, reference_pins, _ = parse_lef(read(reference_path))
+    ours = edge_sequences(size, pins)
+    theirs = edge_sequences(reference_size, reference_pins)
+    for edge in ("north", "east", "south", "west"):
+        if ours[edge] == theirs[edge]:
+            continue
+        position = next((index for index, (a, b) in enumerate(zip(ours[edge], theirs[edge])) if a != b),
+                        min(len(ours[edge]), len(theirs[edge])))
+        found = ours[edge][position] if position < len(ours[edge]) else "nothing"
+        expected = theirs[edge][position] if position < len(theirs[edge]) else "nothing"
+        fail(f"pin order differs from {reference_path} on the {edge} edge: pin {position + 1} is {found},"
+             f" the reference has {expected} ({len(ours[edge])} pins against {len(theirs[edge])})")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--rules", required=True)
     parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--order-as", help="an abstract whose pins stand in the same order on each edge")
     arguments = parser.parse_args()
 
     rules = read_rules(arguments.rules)
@@ -188,9 +219,12 @@ def main():
 
     reserved, keep = check_tracks(layers, rules, spacing, units, die, tracks)
     north, east, south, west, supply = check_pin_order(size, pins)
+    if arguments.order_as:
+        check_same_order(size, pins, arguments.order_as)
     print(f"check_abstract: {arguments.lef}: {layer} obstruction open on all {reserved} reserved tracks"
           f" ({2 * keep / units:.2f} um gaps); {len(pins)} pins from the north-west corner clockwise"
-          f" (north {north}, east {east}, south {south}, west {west}, supplies {supply})")
+          f" (north {north}, east {east}, south {south}, west {west}, supplies {supply})"
+          + (f", in the order of {arguments.order_as} on every edge" if arguments.order_as else ""))
 
 
 if __name__ == "__main__":

@@ -49,18 +49,26 @@ class Settings:
     """Variables of a flow config.mk; $(NAME) is resolved from it and the environment when read."""
 
     def __init__(self, path):
-        if not os.path.isfile(path):
-            raise CannotRun(f"no flow settings at {path}")
         self.path = path
         self.raw = {}
-        for line in open(path):
-            line = line.split("#", 1)[0].strip()
-            match = re.match(r"(?:export\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*(\?=|:=|=)\s*(.*)$", line)
-            if match and not (match.group(2) == "?=" and match.group(1) in self.raw):
-                self.raw[match.group(1)] = match.group(3).strip()
+        self.read(path)
         # Paths that make derives from the file's own place
         self.raw["FLOW_DIR"] = os.path.dirname(os.path.abspath(path))
         self.raw["PROJECT_ROOT"] = os.path.dirname(self.raw["FLOW_DIR"])
+
+    def read(self, path):
+        """A file's assignments in order; an include names a settings file beside it."""
+        if not os.path.isfile(path):
+            raise CannotRun(f"no flow settings at {path}")
+        for line in open(path):
+            line = line.split("#", 1)[0].strip()
+            included = re.match(r"-?include\s+(\S+)$", line)
+            if included:
+                self.read(os.path.join(os.path.dirname(path), os.path.basename(included.group(1))))
+                continue
+            match = re.match(r"(?:export\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*(\?=|:=|=)\s*(.*)$", line)
+            if match and not (match.group(2) == "?=" and match.group(1) in self.raw):
+                self.raw[match.group(1)] = match.group(3).strip()
 
     def resolve(self, text, depth=0):
         if depth > 10:
@@ -74,6 +82,9 @@ class Settings:
                 return os.environ[name]
             raise CannotRun(f"setting $({name}) is neither in {self.path} nor in the environment")
         return re.sub(r"\$\(([A-Za-z_][A-Za-z0-9_]*)\)", replace, text)
+
+    def optional(self, name, default=""):
+        return self[name] if self.raw.get(name, "") != "" else default
 
     def __getitem__(self, name):
         if name not in self.raw or self.raw[name] == "":
@@ -267,39 +278,22 @@ def run(def_path, config_path):
                   f"cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_width:.1f} x {core_height:.1f} um")
     aspect = core_height / core_width
     planned_aspect = float(setting(settings, "CORE_ASPECT_RATIO"))
-    checks.record("outline", abs(aspect - planned_aspect) <= 0.02,
-                  f"height/width {aspect:.3f} (plan {planned_aspect})")
+    die_width, die_height = die_ux - die_lx, die_uy - die_ly
+    die_aspect = die_height / die_width
+    die_area = die_width * die_height
+    area_max = float(settings.optional("DIE_AREA_MAX", "inf"))
+    checks.record("outline", abs(aspect - planned_aspect) <= 0.02 and abs(die_aspect - planned_aspect) <= 0.02
+                  and die_area <= area_max,
+                  f"core height/width {aspect:.3f}, die {die_width:.2f} x {die_height:.2f} um, height/width "
+                  f"{die_aspect:.3f} (plan {planned_aspect}), die area {die_area:,.0f} um2"
+                  + (f" (at most {area_max:,.0f})" if area_max != float("inf") else ""))
 
     # Macros: rows, columns and orientations
     corridor = float(setting(settings, "BYPASS_CORRIDOR_WIDTH"))
-    y_shift = (core_height - PLANNED_HEIGHT) / 2.0
-    found = {}
-    for name, component in macros.items():
-        if component["master"] != sram:
-            continue
-        for key, column, plan_y, orient in MACRO_PLAN:
-            if key in re.split(r"[/.]", plain(name)):
-                found.setdefault(key, []).append(name)
-    misses = []
-    for key, column, plan_y, orient in MACRO_PLAN:
-        names = found.get(key, [])
-        if len(names) != 1:
-            misses.append(f"{key}: {len(names)} instances")
-            continue
-        component = components[names[0]]
-        lx, ly, ux, uy = box(component)
-        if component["orient"] != orient:
-            misses.append(f"{key} is {component['orient']}, not {orient}")
-        if abs(ly - (core_ly + plan_y + y_shift)) > ROW_TOLERANCE:
-            misses.append(f"{key} at y {ly - core_ly:.1f}, plan {plan_y + y_shift:.1f}")
-        if column == "west" and abs(lx - core_lx) > 0.01:
-            misses.append(f"{key} {lx - core_lx:.2f} um off the west edge")
-        if column == "east" and not (core_ux - corridor - 0.5 <= ux <= core_ux - corridor + 0.01):
-            misses.append(f"{key} ends at {ux:.2f}, corridor from {core_ux - corridor:.2f}")
-    if len(macros) != len(MACRO_PLAN):
-        misses.append(f"{len(macros)} macros, plan {len(MACRO_PLAN)}")
-    checks.record("macro rows and orientation", not misses, "; ".join(misses) or
-                  f"{len(MACRO_PLAN)} macros in their rows, R0 or MX as planned")
+    if settings.optional("MACRO_ROWS"):
+        checks_column(checks, settings, components, macros, core, corridor, box)
+    else:
+        checks_two_columns(checks, settings, components, macros, core, corridor, box, core_height)
 
     macro_boxes = [box(c) for c in macros.values()]
     west_edge = [b for b in macro_boxes if abs(b[0] - core_lx) < 0.01]
@@ -343,10 +337,11 @@ def run(def_path, config_path):
             misses.append(f"{name} at ({pin['x']:.1f}, {pin['y']:.1f}) on {pin['layer']}, planned {side} on {layer}")
         if re.match(r"byp_(in|out|clk)", name) and pin["x"] < core_ux - corridor - 10:
             misses.append(f"{name} at x {pin['x']:.1f}, west of the corridor")
+    clock_x = float(settings.optional("CLOCK_PIN_X", (die_lx + die_ux) / 2))
     for clock in ("link_clk", "pix_clk"):
         pin = design["pins"].get(clock)
-        if pin is None or pin["x"] is None or abs(pin["x"] - (die_lx + die_ux) / 2) > CENTRE_TOLERANCE:
-            misses.append(f"{clock} not at the centre of its edge")
+        if pin is None or pin["x"] is None or abs(pin["x"] - clock_x) > CENTRE_TOLERANCE:
+            misses.append(f"{clock} not within {CENTRE_TOLERANCE:g} um of x {clock_x:.1f}")
     checks.record("pin sides", not misses, "; ".join(misses[:5]) + (f" (and {len(misses) - 5} more)" if len(misses) > 5 else "")
                   if misses else f"{len(design['pins']) - 2} ports on their planned edges and layers")
 
@@ -397,6 +392,83 @@ def run(def_path, config_path):
     # Scan chains
     checks_scan(checks, settings, design, masters)
     return checks
+
+
+def checks_two_columns(checks, settings, components, macros, core, corridor, box, core_height):
+    """Release 1.2's two columns against the plan's table."""
+    core_lx, core_ly, core_ux, core_uy = core
+    sram = setting(settings, "SRAM_MASTER")
+    y_shift = (core_height - PLANNED_HEIGHT) / 2.0
+    found = {}
+    for name, component in macros.items():
+        if component["master"] != sram:
+            continue
+        for key, column, plan_y, orient in MACRO_PLAN:
+            if key in re.split(r"[/.]", plain(name)):
+                found.setdefault(key, []).append(name)
+    misses = []
+    for key, column, plan_y, orient in MACRO_PLAN:
+        names = found.get(key, [])
+        if len(names) != 1:
+            misses.append(f"{key}: {len(names)} instances")
+            continue
+        component = components[names[0]]
+        lx, ly, ux, uy = box(component)
+        if component["orient"] != orient:
+            misses.append(f"{key} is {component['orient']}, not {orient}")
+        if abs(ly - (core_ly + plan_y + y_shift)) > ROW_TOLERANCE:
+            misses.append(f"{key} at y {ly - core_ly:.1f}, plan {plan_y + y_shift:.1f}")
+        if column == "west" and abs(lx - core_lx) > 0.01:
+            misses.append(f"{key} {lx - core_lx:.2f} um off the west edge")
+        if column == "east" and not (core_ux - corridor - 0.5 <= ux <= core_ux - corridor + 0.01):
+            misses.append(f"{key} ends at {ux:.2f}, corridor from {core_ux - corridor:.2f}")
+    if len(macros) != len(MACRO_PLAN):
+        misses.append(f"{len(macros)} macros, plan {len(MACRO_PLAN)}")
+    checks.record("macro rows and orientation", not misses, "; ".join(misses) or
+                  f"{len(MACRO_PLAN)} macros in their rows, R0 or MX as planned")
+
+
+def checks_column(checks, settings, components, macros, core, corridor, box):
+    """One column from north to south as MACRO_ROWS lists it, at the edge that MACRO_COLUMN names."""
+    core_lx, core_ly, core_ux, core_uy = core
+    sram = setting(settings, "SRAM_MASTER")
+    plan = setting(settings, "MACRO_ROWS").split()
+    rows = list(zip(plan[0::2], [{"R0": "N", "MX": "FS"}[orient] for orient in plan[1::2]]))
+    side = setting(settings, "MACRO_COLUMN")
+    channel = float(setting(settings, "MACRO_CHANNEL"))
+    keepout = float(setting(settings, "MACRO_KEEPOUT"))
+    misses = []
+    boxes = []
+    for key, orient in rows:
+        names = [name for name, c in macros.items() if c["master"] == sram and key in re.split(r"[/.]", plain(name))]
+        if len(names) != 1:
+            misses.append(f"{key}: {len(names)} instances")
+            continue
+        component = components[names[0]]
+        lx, ly, ux, uy = box(component)
+        boxes.append((key, component["orient"], ly, uy))
+        if component["orient"] != orient:
+            misses.append(f"{key} is {component['orient']}, not {orient}")
+        if side == "west" and abs(lx - core_lx) > 0.01:
+            misses.append(f"{key} {lx - core_lx:.2f} um off the west edge")
+        if side == "east" and not (core_ux - corridor - 0.5 <= ux <= core_ux - corridor + 0.01):
+            misses.append(f"{key} ends at {ux:.2f}, corridor from {core_ux - corridor:.2f}")
+    if len(macros) != len(rows):
+        misses.append(f"{len(macros)} macros, plan {len(rows)}")
+    channels = []
+    for (key, orient, ly, uy), (next_key, next_orient, next_ly, next_uy) in zip(boxes, boxes[1:]):
+        gap = ly - next_uy
+        if gap < 0:
+            misses.append(f"{next_key} is not below {key}")
+        elif orient == "N" and next_orient == "FS":
+            channels.append(gap)
+            if abs(gap - channel) > ROW_TOLERANCE:
+                misses.append(f"channel between {key} and {next_key} is {gap:.1f} um, plan {channel:g}")
+        elif gap < 2 * keepout - 0.01:
+            misses.append(f"{key} and {next_key} stand {gap:.1f} um apart, under two keep-outs")
+    checks.record("macro rows and orientation", not misses, "; ".join(misses) or
+                  f"{len(rows)} macros in one {side} column from north to south, R0 or MX as planned, "
+                  f"channels {', '.join(f'{gap:.1f}' for gap in channels)} um")
 
 
 def fnmatch_to_regex(pattern):

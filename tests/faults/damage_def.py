@@ -13,6 +13,7 @@ RESERVED_EVERY = 4
 TRUNK_NET      = "link_clk"
 WRONG_LAYER    = "Metal3"
 FLIPPED_MACRO  = "u_lb_mem_1"
+WIDENED        = 100000
 
 POINT = re.compile(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)")
 
@@ -206,7 +207,22 @@ def macro(lines):
     raise NothingFound(f"no component {FLIPPED_MACRO}")
 
 
-KINDS = {"padding": padding, "reserved": reserved, "rail": rail, "trunk": trunk, "macro": macro}
+# ============================================================================
+# Outline: the die widened past its area
+# ============================================================================
+
+def outline(lines):
+    for index, line in enumerate(lines):
+        match = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", line)
+        if match:
+            lx, ly, ux, uy = (int(value) for value in match.groups())
+            lines[index] = f"DIEAREA ( {lx} {ly} ) ( {ux + WIDENED} {uy} ) ;\n"
+            return f"die widened from {ux - lx} to {ux + WIDENED - lx} database units"
+    raise NothingFound("the DEF has no DIEAREA ( x y ) ( x y ) line")
+
+
+KINDS = {"padding": padding, "reserved": reserved, "rail": rail, "trunk": trunk, "macro": macro,
+         "outline": outline}
 
 
 def main():
