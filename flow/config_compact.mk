@@ -19,7 +19,7 @@ include $(COMPACT_FLOW_DIR)/config.mk
 
 # Outline at most 3,000,000 um2 at 1:1.25: a core of 1529.28 by 1912.68 um
 # on the site and row grid, and a die of 1549.44 by 1935.36 um
-# (2,998,719 um2). Cells as placed with the spares and the macros fill 65%
+# (2,998,724 um2). Cells as placed with the spares and the macros fill 65%
 # of the core.
 export TARGET_UTILIZATION     = 65
 export CORE_WIDTH             = 1529.28
@@ -49,9 +49,20 @@ export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/floorplan_compact.tcl
 # Placement
 # ----------------------------------------------------------------------------
 
+# Chains are stitched after global placement as at full size, and the spare
+# modules go in after detailed placement (spare_cells_legal.tcl).
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/spare_cells_legal.tcl
+
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
+
+# The full-size margin left 0.033 ns of hold at sign-off into the packet
+# buffer's address at the fast corner. 0.1 ns more clock uncertainty at the
+# SRAM clock pins alone gave 0.067 ns for 71 more hold buffers, where a
+# HOLD_SLACK_MARGIN of 0.2 took about 4,900 more.
+export SRAM_HOLD_UNCERTAINTY  = 0.15
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -43,6 +43,22 @@ set ::clock_tree_built 1
 read_sdc $::env(CTS_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# Where SRAM_HOLD_UNCERTAINTY is set, hold into the SRAMs is repaired to
+# that much more clock uncertainty at their clock pins, since the extracted
+# wires there take most of the repair's margin.
+if { [env_var_exists_and_non_empty SRAM_HOLD_UNCERTAINTY] } {
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ne $::env(SRAM_MASTER) } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [[$iterm getMTerm] getSigType] eq "CLOCK" || [string match *_CLK [[$iterm getMTerm] getName]] } {
+        set_clock_uncertainty -hold $::env(SRAM_HOLD_UNCERTAINTY) [get_pins [$iterm getName]]
+      }
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Timing repair and legal placement
 # ----------------------------------------------------------------------------
