@@ -310,18 +310,21 @@ bench:
 
 # Whole flow to GDS and the hand-off views, the own checks, every sign-off
 # check, and then the timing models against that run, for release 1.2's
-# layout L9 and for the ECO's layout L10 (make/eco_checks.mk). The two
-# levels share only L9's layout, so they run side by side once it is built,
-# each in a make of its own; L9's output follows L10's. The flow's own
+# layout L9, the ECO's layout L10 (make/eco_checks.mk) and the compact
+# derivative (make/compact.mk). L9 and L10 share only L9's layout, and the
+# derivative nothing, so the three run side by side once L9 is built, each
+# in a make of its own; the others' output follows L10's. The flow's own
 # stages must run one at a time, so its make always gets -j1.
 .PHONY: signoff-base
 signoff: layout
 	mkdir -p $(BUILD)/signoff
 	status=0; \
 	$(MAKE) --no-print-directory signoff-base > $(BUILD)/signoff/signoff-base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory signoff-compact > $(BUILD)/signoff/signoff-compact.log 2>&1 & compact=$$!; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	wait $$base || { echo "signoff: release 1.2's level failed"; status=1; }; \
-	cat $(BUILD)/signoff/signoff-base.log; \
+	wait $$compact || { echo "signoff: the compact derivative failed"; status=1; }; \
+	cat $(BUILD)/signoff/signoff-base.log $(BUILD)/signoff/signoff-compact.log; \
 	exit $$status
 
 signoff-base: layout
@@ -348,13 +351,14 @@ drc-extra:
 
 # Workload power by unit, domain and kind, from a whole sign-off run and the
 # layout it read
-POWER_RUN   ?= $(BUILD)/signoff/$(TOP)
-POWER_LABEL ?= $(error give POWER_LABEL, the run's name in runs/runs.rst)
+POWER_RUN    ?= $(BUILD)/signoff/$(TOP)
+POWER_LABEL  ?= $(error give POWER_LABEL, the run's name in runs/runs.rst)
+POWER_RECORD ?= runs/power_breakdown.rst
 
 .PHONY: power-breakdown
 power-breakdown:
 	$(PYTHON) scripts/power_breakdown.py --run $(POWER_RUN) --netlist $(FINAL_DIR)/$(TOP).v \
-	  --def $(FINAL_DEF) --liberty $(TYP_LIBS) --record runs/power_breakdown.rst --label "$(POWER_LABEL)"
+	  --def $(FINAL_DEF) --liberty $(TYP_LIBS) --record $(POWER_RECORD) --label "$(POWER_LABEL)"
 
 # Equivalence proofs of the mutants that no port shows; each proof is
 # expected to pass, and its counterpart with test_mode free, a broken
@@ -392,6 +396,8 @@ ci:
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) floorplan-check
+	$(MAKE) compact-place
+	$(MAKE) compact-floorplan-check
 
 # ============================================================================
 # Reference model

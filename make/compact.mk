@@ -13,9 +13,9 @@ COMPACT_RUN     := $(BUILD)/signoff/$(TOP)_compact
 COMPACT_FINAL   := $(COMPACT_BUILD)/final
 
 COMPACT_VARS = BUILD=$(COMPACT_BUILD) DESIGN=$(COMPACT_DESIGN) FLOW_CONFIG=flow/config_compact.mk \
-               FLOW_CONFIG_FILES="flow/config.mk flow/floorplan_compact.tcl" \
+               FLOW_CONFIG_FILES="flow/config.mk flow/floorplan_compact.tcl flow/spare_cells_legal.tcl" \
                SIGNOFF_CONFIG=$(COMPACT_CONFIG) SIGNOFF_RUN=$(COMPACT_RUN) COMMITTED_VIEWS=views/compact \
-               ABSTRACT_ORDER=views/$(TOP).lef
+               ABSTRACT_ORDER=views/$(TOP).lef POWER_RUN=$(COMPACT_RUN) POWER_RECORD=runs/power_breakdown_compact.rst
 
 .PHONY: compact-src signoff-compact
 
@@ -38,3 +38,12 @@ signoff-compact: compact-src
 	$(MAKE) --no-print-directory compact-rules-check compact-clock-check compact-abstract-check compact-spare-check
 	signoff run $(COMPACT_CONFIG) --out $(COMPACT_RUN) -j $(THREADS)
 	$(MAKE) --no-print-directory compact-model-check
+
+# Pictures of the routed derivative, beside those of the full-size block
+COMPACT_REPORTS := $(COMPACT_BUILD)/flow/reports/ihp-sg13g2/$(TOP)/base
+
+.PHONY: compact-images
+compact-images:
+	$(MAKE) --no-print-directory compact-layout-images
+	cp $(COMPACT_REPORTS)/6_routed.png doc/images/$(TOP)_compact_layout.png
+	cp $(COMPACT_REPORTS)/6_clock_trees.png doc/images/$(TOP)_compact_clock_trees.png
