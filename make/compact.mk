@@ -28,7 +28,10 @@ compact-%: compact-src
 	$(MAKE) --no-print-directory $* $(COMPACT_VARS)
 
 # The layout, its views, the own checks on it, every sign-off check, and
-# then the timing models against that run
+# then the timing models against that run. COMPACT_SIGNOFF_FLAGS=--release
+# makes that run the derivative's release run.
+COMPACT_SIGNOFF_FLAGS ?=
+
 signoff-compact: compact-src
 	$(MAKE) --no-print-directory compact-layout
 	$(MAKE) --no-print-directory compact-views
@@ -36,7 +39,7 @@ signoff-compact: compact-src
 	$(MAKE) --no-print-directory compact-scan-shift SCAN_NETLIST=$(COMPACT_FINAL)/$(TOP).v
 	$(MAKE) --no-print-directory compact-xcheck compact-xcheck-netlist XCHECK_NETLIST=$(COMPACT_FINAL)/$(TOP).v
 	$(MAKE) --no-print-directory compact-rules-check compact-clock-check compact-abstract-check compact-spare-check
-	signoff run $(COMPACT_CONFIG) --out $(COMPACT_RUN) -j $(THREADS)
+	signoff run $(COMPACT_CONFIG) --out $(COMPACT_RUN) -j $(THREADS) $(COMPACT_SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory compact-model-check
 
 # Pictures of the routed derivative, beside those of the full-size block

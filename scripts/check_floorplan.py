@@ -286,7 +286,8 @@ def run(def_path, config_path):
                   and die_area <= area_max,
                   f"core height/width {aspect:.3f}, die {die_width:.2f} x {die_height:.2f} um, height/width "
                   f"{die_aspect:.3f} (plan {planned_aspect}), die area {die_area:,.0f} um2"
-                  + (f" (at most {area_max:,.0f})" if area_max != float("inf") else ""))
+                  + ("" if area_max == float("inf") else f" (at most {area_max:,.0f})" if die_area <= area_max
+                     else f", over the {area_max:,.0f} um2 that the outline allows"))
 
     # Macros: rows, columns and orientations
     corridor = float(setting(settings, "BYPASS_CORRIDOR_WIDTH"))

@@ -250,7 +250,7 @@ needs   = ["build/compact/placed/mhb_core.def"]
 name    = "compact_floorplan_outline"
 build   = "python3 tests/faults/damage_def.py outline build/compact/placed/mhb_core.def"
 command = "python3 scripts/check_floorplan.py build/compact/placed/mhb_core.def flow/config_compact.mk"
-says    = "die area"
+says    = "um2 that the outline allows"
 needs   = ["build/compact/placed/mhb_core.def"]
 
 # Scan shift through all eight chains of the final netlist
