@@ -502,3 +502,103 @@ only within 0.42 um of the new shapes. The ECO's sign-off configuration
 holds L10 to L9 in a frozen check: the same cells in the same places, the
 same pins, outline and ports, and the same shapes on every routing and
 supply layer except on the nets that the change wires.
+
+14 Compact derivative
+=====================
+
+The compact derivative, mhb_core_compact, has release 1.3's function (the
+RTL with the patch of section 13) in a die of at most 3,000,000 um2, 25%
+below the full-size outline. It is laid out anew on all layers from its own
+synthesis of the patched RTL, with the flow settings of flow/config_compact.mk,
+which take those of the full-size block and replace the outline, the macro
+column, the pins and two placement and repair settings. The block's ports,
+clocks, modes, constraints and every limit but the outline are those of the
+full-size block.
+
+Outline. At width to height 1:1.25, a die of 3,000,000 um2 is at most
+1,549.2 um wide. The core is 3,186 sites by 506 rows, 1,529.28 by
+1,912.68 um, and with the margins of the full-size block (10.08 um at the
+sides, 11.34 um at the top and bottom) the die is 1,549.44 by 1,935.36 um,
+or 2,998,724 um2 at 1:1.249. The cells as placed with the spare modules
+take 0.84 mm2 and the macros 1.05 mm2, so utilization by the definition of
+section 9 is 64.8% (floorplan check on the placed design).
+
+Macro column. Two columns of macros and the bypass corridor would take
+1,471 um of the 1,529 um core width and leave no centre channel, so the
+seven SRAMs stand in one column flush with the core's west edge. Each slice
+of the line buffer has its two banks face one channel, and the packet
+buffer faces the strip under the column. Rows start on a multiple of four
+cell rows, where the reserved Metal5 pattern repeats, and the rows are given
+below from north to south in core coordinates.
+
+============  ====================  ==================================================
+Region        y (um)                Contents
+============  ====================  ==================================================
+Top strip     1,882.97 to 1,912.68  cells of the north-west pins
+u_lb_mem_0    1,663.20 to 1,882.97  R0, pins facing channel 0
+Channel 0     1,595.69 to 1,663.20  slice 0: write registers and read fence
+u_lb_mem_3    1,375.92 to 1,595.69  MX, pins facing channel 0
+u_lb_mem_1    1,134.00 to 1,353.77  R0, pins facing channel 1
+Channel 1     1,066.49 to 1,134.00  slice 1
+u_lb_mem_4    846.72 to 1,066.49    MX, pins facing channel 1
+u_lb_mem_2    604.80 to 824.57      R0, pins facing channel 2
+Channel 2     537.29 to 604.80      slice 2
+u_lb_mem_5    317.52 to 537.29      MX, pins facing channel 2
+u_pkt_mem     75.60 to 295.37       R0, pins facing the bottom strip
+Bottom strip  0 to 75.60            packet-buffer logic and the south-west pins' cells
+============  ====================  ==================================================
+
+The column spans x = 0 to 685.49 um of the core. Its back-to-back macros
+stand 22.15 um apart, two keep-outs of 10 um on the row grid. The logic
+region east of the column is 733.8 um wide from the keep-out to the bypass
+corridor, which stays 100 um wide along the east edge with the two bypass
+stages fenced into its 250 um ends. Placement puts the lane receivers and the
+deskew unit in the north part of the logic region, the link layer and the
+eCBUS unit in the middle, and the pixel units (video path, timing generator,
+island builder, TMDS encoders and frequency loop) in the south part. Each
+channel's 128 read registers are fenced with their bank multiplexers at the
+channel's east mouth, 111.4 by 45.4 um at 60% density. The grid,
+reserved tracks, padding and trunk rules are those of sections 9 and 10.
+
+Pins. Every edge holds the pins of the full-size block in the same order.
+link_clk and pix_clk enter at x = 905.28 um of the die, about 200 um east of
+the column, and the eCBUS, lane 0 and TMDS lane 0 pins pack west of them over
+the logic region. The bypass buses stay centred on the corridor. The
+west-edge pins keep their two groups at the ends of the column: the PLL
+word and toggle, pix_rst_n and the ports of scan chains 5 and 6 from 10 um
+above the core's south edge, and link_rst_n, byp_rst_n, test_mode, scan_en
+and the ports of the other chains ending 10 um below its north edge.
+
+The table below gives the pin groups along the north and south edges, in
+microns of the die.
+
+================================  =================  ==========================
+Pins                              Edge               x (um)
+================================  =================  ==========================
+ecbus_data, ecbus_k, ecbus_valid  north              700.80 to 744.00
+lane0_word                        north              754.08 to 895.20
+link_clk                          north              905.28
+lane1_word                        north              915.36 to 1,056.48
+byp_in_valid, byp_in_data,        north              1,431.36 to 1,547.52
+byp_clk
+tmds_ch0                          south              725.28 to 837.60
+tmds_ch1, pix_clk in its middle   south              847.68 to 962.88
+tmds_ch2                          south              972.96 to 1,085.28
+byp_out_valid, byp_out_data       south              1,431.84 to 1,547.04
+================================  =================  ==========================
+
+Spare modules. Global placement leaves some cells that connect to the
+west-edge pins over the macro column, and legalization moves them up to
+230 um into the nearest free rows. Modules put down at their earlier places
+then missed two reset synchronizer registers by 64 and 299 um more than the
+200 um rule, so in the derivative the modules go in after detailed
+placement and only they are legalized again. The module mix, names, ties
+and the distance rule are those of section 9.
+
+Hold into the SRAMs. The full-size repair margin left 0.033 ns of hold at
+the fast corner into the packet buffer's address at sign-off, because the
+long write nets of the column lose more of the margin to the extracted
+wires. The derivative's tree step therefore repairs hold into the SRAMs to
+0.15 ns of clock uncertainty at their clock pins (0.05 ns elsewhere), which
+adds 71 hold buffers. This is a setting of the flow alone; sign-off times
+the block with the constraints of section 8.
