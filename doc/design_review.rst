@@ -144,7 +144,38 @@ E12   the new logic spread over distant spares misses       high      the slot c
       setup                                                           modules, with their buf_4 on the long hops            sign-off
 ====  ====================================================  ========  ====================================================  ==============================  ===========
 
-5 Results in the release run
+5 Cases of the compact derivative
+=================================
+
+The plan of the compact derivative (block specification, section 14) was
+read for cases that could fail before its floorplan was built, and the
+first layouts added C4 to C6. The table gives each case, what covers it and
+its result on layout L11, in SO14, the derivative's whole sign-off run, and
+in the own checks of runs/release_1_4.rst section 5.
+
+====  ====================================================  ========  ====================================================  ==============================  ===========
+No.   Failing case                                          Severity  Fix or outcome                                        Covered by                      Result
+====  ====================================================  ========  ====================================================  ==============================  ===========
+C1    both clock trees span the whole macro column, up      high      clocks enter about 200 um east of the column; an      trial tree of CA1 and CB1,      pass
+      to 2.6 mm from a clock pin against about 1.93 mm in             arrangement goes to routing only with a trial tree    clock check of L11 at three
+      L9, where link skew is already 0.48 of 0.6 ns                   within 2.4 ns and 0.5 ns                              corners
+C2    pix_rst_n and the ports of scan chains 5 and 6        medium    release 1.2's two west-edge groups are kept, at the   floorplan check (pin sides),    pass
+      moved to the north-west, 1.8 mm from the pixel                  two ends of the column                                abstract check (pin order
+      logic                                                                                                                 against release 1.2's)
+C3    a derivative that changes outline, macros, clock      medium    the cause is sought on L9's own flow, one             G1 (runs/clock_growth.rst)      found in
+      entry and placement at once cannot show what grew               difference at a time, in scratch builds                                               part
+      release 1.2's clock trees
+C4    cells of the west-edge pins, placed over the column   medium    the spare modules go in after detailed placement      spare check at four stages      pass
+      and legalized up to 230 um away, leave registers
+      far from the spares put down before
+C5    the long write nets of the column take more of the    medium    0.1 ns more hold uncertainty at the SRAM clock pins   slack check of the              pass
+      repair's hold margin into the SRAMs (0.033 ns at                for the repair alone                                  derivative's sign-off
+      sign-off)
+C6    overflow left by the repairs' incremental routing     medium    the overflow gate reads the warning too               CB1's global-route log          stops
+      is only a warning, so routing starts on it                                                                                                            there
+====  ====================================================  ========  ====================================================  ==============================  ===========
+
+6 Results in the release run
 ============================
 
 R4 rebuilt layout L9 from a clean checkout of release 1.2 and ran the whole

@@ -645,7 +645,97 @@ the loss of lock. build/eco/final/spares_used.txt, written by
 Per region, the north band keeps 298 of its 322 link spare cells, and the
 other regions all of theirs.
 
-13 Not analysed at this level
+13 Compact derivative (release 1.4)
+===================================
+
+Release 1.4 adds layout L11, the compact derivative mhb_core_compact: the
+function of release 1.3 laid out anew in a die 25% smaller. Its ports,
+clocks, resets, modes, port budgets, scan chains and power supply pins are
+those of sections 4 to 10, and this section gives what differs for the
+chip. The figures come from SO14, the derivative's whole sign-off run with
+--record (runs/release_1_4.rst).
+
+Outline. The die is 1,549.44 by 1,935.36 um (2,998,724 um2), with its
+origin at the lower-left corner, and the core 1,529.28 by 1,912.68 um. The
+seven SRAMs stand in one column along the west edge (block specification,
+section 14). The abstract obstructs the block as in section 3.3.
+
+Pins. Every edge holds the same pins in the same order as the full-size
+block, on the same layers and pitches, and the check of the derivative's
+abstract holds it to release 1.2's abstract pin by pin. The positions
+differ. The table below gives the groups that move along the north and
+south edges, in microns of the die.
+
+================================  =====  ==========================  ==========================
+Pins                              Edge   Full size (x, um)           Derivative (x, um)
+================================  =====  ==========================  ==========================
+ecbus_data, ecbus_k, ecbus_valid  north  70.08 to 113.28             700.80 to 744.00
+lane0_word                        north  471.36 to 612.48            754.08 to 895.20
+link_clk                          north  896.16                      905.28
+lane1_word                        north  1,179.84 and up             915.36 to 1,056.48
+byp_in bus and byp_clk            north  1,674.24 and up             1,431.36 to 1,547.52
+tmds_ch0 to tmds_ch2, pix_clk     south  540.00 and up, pix_clk      725.28 to 1,085.28,
+                                         896.16                      pix_clk 905.28
+byp_out bus                       south  1,674.72 and up             1,431.84 to 1,547.04
+================================  =====  ==========================  ==========================
+
+The west-edge groups keep their order: the PLL word, toggle, pix_rst_n and
+the ports of scan chains 5 and 6 from y = 21.42 um up, and link_rst_n,
+byp_rst_n, test_mode, scan_en and the other chains' ports ending at
+y = 1,913.94 um.
+
+Supplies and layers. The TopMetal1 supply straps keep their width of 2.20 um
+and pitch of 75.60 um and run from y = 11.12 to 1,924.24 um: 21 VDD straps
+centred from x = 23.68 to 1,535.68 um and 20 VSS straps from 61.48 to
+1,497.88 um. The reserved Metal5 tracks, the routing layers and TopMetal2's
+freedom are those of section 3. Static IR drop at the workload is 0.40% on
+VDD and 0.35% on VSS.
+
+Clocks. The trees are built for the column: link_clk and pix_clk enter
+200 um east of it. The table below gives the project's clock check on L11's
+routed database and the sign-off mean arrival at the registers, which is
+the reference of the port budgets, in ns.
+
+========  ======  ======  ========  ======  =============
+Clock     Corner  Latest  Earliest  Skew    Mean (SO14)
+========  ======  ======  ========  ======  =============
+link_clk  slow    1.616   1.246     0.371   1.586
+link_clk  typ     1.041   0.797     0.244   1.014
+link_clk  fast    0.703   0.537     0.166   0.688
+pix_clk   slow    1.383   1.081     0.303   1.359
+pix_clk   typ     0.893   0.697     0.196   0.861
+pix_clk   fast    0.598   0.467     0.131   0.570
+byp_clk   slow    1.239   1.159     0.079   1.265
+byp_clk   typ     0.796   0.745     0.050   0.796
+byp_clk   fast    0.540   0.510     0.030   0.534
+========  ======  ======  ========  ======  =============
+
+The mean arrivals are 0.05 to 0.31 ns shorter than the full-size block's
+at the slow corner (1.635, 1.671 and 1.404 ns in SO9), so the chip balances
+its clock sources to the derivative with these figures. The byp_clk
+mean at the slow corner lies 0.026 ns above the clock check's latest, as
+pix_clk's did in L9; the two use different extractions (section 5).
+
+Timing models. The derivative's abstract and models are in views/compact/,
+written as those of section 2 and held to the netlist and to SO14 by the
+model check at all five modes and corners. The table below compares the
+main figures with L10's.
+
+====================================  ==============  ==============
+Figure                                L10 (SO11)      L11 (SO14)
+====================================  ==============  ==============
+Setup slack, slow, func               0.375 ns        1.848 ns
+Hold slack, fast                      0.062 ns        0.067 ns
+Power at the workload                 27.66 mW        26.88 mW
+Registers on the scan chains          8,940           8,940
+====================================  ==============  ==============
+
+Spares. L11 has its own spare modules, 69 of the mix of section 11 (44
+link, 22 pixel, 3 bypass, 966 cells), put in after detailed placement, with
+every register within 200 um of a module of its own clock. None is used.
+A fix in metal on L11 would be made on them as release 1.3's was on L9's.
+
+14 Not analysed at this level
 =============================
 
 The following were not analysed for the block, and stay with the chip or are

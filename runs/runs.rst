@@ -53,6 +53,15 @@ SO11      894ce7a  record on L10    see record                                  
 R5        96ee156  release, cut     0.504 / 2.495 / 2.293  0    0.082   -         0     914,790   release_1_3.rst
 R6        96e045e  release 1.3      0.504 / 2.495 / 2.293  0    0.082   -         0     914,790   release_1_3.rst
 SO12      008128b  sign-off on L10  see record                                                      release_1_3.rst
+CA1       159086e  GDS, derivative  2.106 / 2.537 / 1.870  0    0.096   0         0     -         release_1_4.rst
+CB1       159086e  global route     -                      -    -       5         -     -         release_1_4.rst
+SO13      c07febe  sign-off on CA1  see record                                                      release_1_4.rst
+CH1       c07febe  GDS, hold trial  2.210 / 2.810 / 1.829  0    0.124   0         0     -         release_1_4.rst
+CS1       c07febe  GDS, spares      2.086 / 2.710 / 1.864  0    0.061   0         0     -         release_1_4.rst
+CS2       c07febe  GDS, SRAM hold   2.090 / 2.688 / 1.844  0    0.001   0         0     892,277   release_1_4.rst
+L11       ac146e4  GDS, derivative  2.090 / 2.688 / 1.844  0    0.001   0         0     892,277   release_1_4.rst
+SO14      324efbd  record on L11    see record                                                      release_1_4.rst
+G1        e58f6f5  tree step        see record                                                      clock_growth.rst
 ========  =======  ===============  =====================  ===  ======  ========  ====  ========  =========================
 
 S1 and S2 ran on the link layer while it was still being written (the working
@@ -98,5 +107,18 @@ rebuilt byte for byte and all three sign-off runs ending SIGNOFF PASS.
 SO12 was a whole run of the ECO's configuration on L10 with the longer
 time-outs of 008128b, and D4 the density and extra-rule run on L10's GDS.
 The README quotes R4 for L9 and R6 for L10.
+CA1 to L11 are the compact derivative of release 1.4, laid out anew from
+its own synthesis of the patched RTL. CA1 is the west-column floorplan's
+first pass and CB1 the east-column arrangement, built through global route
+only, with MACRO_COLUMN and CLOCK_PIN_X on make's command line; its
+overflow is what the repairs' incremental routing left. SO13 was a whole
+run of the derivative's configuration on CA1. CH1 (HOLD_SLACK_MARGIN of
+0.2 on the command line), CS1 (spares after detailed placement, in the
+working tree) and CS2 (CS1 with SRAM_HOLD_UNCERTAINTY of 0.15 on the
+command line) were trials in build folders of their own; CS2's hold is
+under the flow's SDC with that uncertainty. L11 is the derivative's layout
+at ac146e4, equal to CS2's, and SO14 its whole run with --record. G1 is the
+set of scratch builds and probes that found what grew release 1.2's
+clock trees.
 Synthesis areas are the netlist's logic cells; layout areas are the
 placed standard cells after the tree and repair, fill aside.

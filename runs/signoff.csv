@@ -14,6 +14,21 @@ mhb_core,setup_slack_ns,1.5693
 mhb_core,synth_cells,31227
 mhb_core,timed_endpoints,40897
 mhb_core,wire_length_um,2.98484e+06
+mhb_core_compact,bench_cycles,32812
+mhb_core_compact,bench_lb_words_per_kcycle,1000
+mhb_core_compact,cell_area_um2,892277
+mhb_core_compact,core_area_um2,2.92502e+06
+mhb_core_compact,die_area_um2,2.99872e+06
+mhb_core_compact,excepted_endpoints,4760
+mhb_core_compact,exceptions,14
+mhb_core_compact,hold_slack_ns,0.066995
+mhb_core_compact,max_delays_ns,68.535
+mhb_core_compact,period_ns,8.333
+mhb_core_compact,power_mw,26.8755
+mhb_core_compact,setup_slack_ns,1.84814
+mhb_core_compact,synth_cells,30216
+mhb_core_compact,timed_endpoints,40903
+mhb_core_compact,wire_length_um,2.8467e+06
 mhb_core_eco,bench_cycles,32812
 mhb_core_eco,bench_lb_words_per_kcycle,1000
 mhb_core_eco,cell_area_um2,914790
