@@ -151,7 +151,8 @@ The plan of the compact derivative (block specification, section 14) was
 read for cases that could fail before its floorplan was built, and the
 first layouts added C4 to C6. The table gives each case, what covers it and
 its result on layout L11, in SO14, the derivative's whole sign-off run, and
-in the own checks of runs/release_1_4.rst section 5.
+in the own checks of runs/release_1_4.rst section 5. R7, the release run of
+release 1.4, rebuilt L11 byte for byte and gave the same results.
 
 ====  ====================================================  ========  ====================================================  ==============================  ===========
 No.   Failing case                                          Severity  Fix or outcome                                        Covered by                      Result
@@ -210,4 +211,6 @@ equal to R4's and gave R4's results for every finding of sections 2 and 3
 on it, and SO11's results for every case of section 4 on L10
 (runs/release_1_3.rst section 7). L8 adds clock gates at the source and the
 other power changes of runs/power_recovery.rst to L5's design, and L9 adds
-the spare cells to L8's layout, with the same RTL.
+the spare cells to L8's layout, with the same RTL. Release 1.4's release
+run R7 rebuilt L9 and L10 equal to R4's and R6's and gave their results
+again (runs/release_1_4.rst section 8).

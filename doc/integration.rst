@@ -653,7 +653,9 @@ function of release 1.3 laid out anew in a die 25% smaller. Its ports,
 clocks, resets, modes, port budgets, scan chains and power supply pins are
 those of sections 4 to 10, and this section gives what differs for the
 chip. The figures come from SO14, the derivative's whole sign-off run with
---record (runs/release_1_4.rst).
+--record; release 1.4's release run R7 (commit a7bdb63) rebuilt L11 byte
+for byte from a clean checkout and gave the same figures
+(runs/release_1_4.rst).
 
 Outline. The die is 1,549.44 by 1,935.36 um (2,998,724 um2), with its
 origin at the lower-left corner, and the core 1,529.28 by 1,912.68 um. The

@@ -267,7 +267,81 @@ not wait but builds 3,152, against 3,683. The rule of that second step was
 not found. The derivative's tree step made the same decision not to wait,
 with 69 unclocked spare flops, and builds 2,885 buffers.
 
-8 Not run
+8 Release run R7
+================
+
+R7 cloned a7bdb63, the commit that adds the records of SO14, into an empty
+folder, with build/ a link to an empty folder, an empty HOME and an
+environment of PATH, PDK_ROOT, FLOW_HOME and TMPDIR alone, and ran:
+
+::
+
+    make signoff THREADS=4 COMPACT_SIGNOFF_FLAGS=--release
+
+make built L9, then L10 and L11 beside the rest of L9's sign-off, each
+level in a make of its own, and the derivative's sign-off run was its
+release run. CI (`bash .ci/run` on a clean clone of a7bdb63 with an empty
+HOME, at the lowest priority) ran beside R7's first 24 minutes and passed
+in 24 minutes.
+
+=======================================  ==================================================
+Step                                     Result
+=======================================  ==================================================
+L9 rebuilt                               routed DEF MD5 5f6900172af905082df4fa7d008c8bb8,
+                                         equal to R4's
+L10 rebuilt on it                        routed DEF MD5 0421bb573b4047ffe8279b041cdc4c27,
+                                         equal to R6's
+L11 rebuilt from its own synthesis       routed DEF MD5 2d6ef12064410db934b9f9757fc59cf6,
+                                         equal to SO14's; views equal to views/compact/
+Own checks of the three levels           pass: floorplan (L11), scan shift 8 of 8 chains,
+                                         four-state reset on RTL and netlist, rules,
+                                         clocks, abstract, spares (L9 and L11 at four
+                                         stages, L10 with the used cells), models at
+                                         five modes and corners; L10's mask XOR only
+                                         metal and via layers
+Derivative's release run, -j 4           SIGNOFF PASS mhb_core_compact: 32 passed; not
+                                         applicable: frozen, levels; report.json gives
+                                         release true
+L10's sign-off run                       SIGNOFF PASS mhb_core_eco: 33 passed; not
+                                         applicable: levels; frozen 19 of 19 against
+                                         the rebuilt L9
+L9's sign-off run                        SIGNOFF PASS mhb_core: 32 passed; not
+                                         applicable: frozen, levels
+make signoff, 93 min                     exit 0 (05:25 to 06:58)
+=======================================  ==================================================
+
+The derivative's release run gave SO14's figures: setup 1.848 ns, hold
+0.067 ns, 26.88 mW, and its record check passed 17 of 17 figures against
+runs/signoff.csv. Its faults check caught 13 of 13, goals passed 3 of 3
+(die area, throughput, power), mutants 29 of 30 and 19 of 20 with
+survivors 17 and 99, coverage 99.08% of lines and 97.89% of branches, and
+the model check then passed at all five modes and corners. L10's and L9's runs gave R6's figures (setup 0.375 and 1.569 ns, hold
+0.062 and 0.066 ns, 27.66 and 27.64 mW), and their record checks passed 17
+of 17 figures, faults 10 of 10 and 12 of 12, goals 4 of 4 each.
+runs/signoff_release_1_4.txt holds the verdict lines, and
+runs/worst_paths_compact.rst is written from the release run's reports.
+
+The routing check's sessions took the times below, from each session's
+command file to its last report line.
+
+==========  ===================  ===================
+Level       Tile 37              Tile 46.3
+==========  ===================  ===================
+L11         9.2 min              26.5 min
+L10         23.8 min             34.9 min
+L9          20.0 min             44.1 min
+==========  ===================  ===================
+
+Every run set patience = 6, which allows each session 60 minutes; this is
+the first release run with that setting. With three sign-off runs and CI on
+the machine, L9's second session took 44.1 minutes, which the default
+30 minutes would have stopped.
+
+Release 1.4 is commit a7bdb63, signed off by R7 for all three levels.
+Releases 1.2 (e58f6f5) and 1.3 (96e045e) stay buildable and signed off from
+the same checkout, and R7 rebuilt their layouts byte for byte.
+
+9 Not run
 =========
 
 - The kit's density deck and extra DRC rules were not run on L11's GDS

@@ -62,6 +62,7 @@ CS2       c07febe  GDS, SRAM hold   2.090 / 2.688 / 1.844  0    0.001   0       
 L11       ac146e4  GDS, derivative  2.090 / 2.688 / 1.844  0    0.001   0         0     892,277   release_1_4.rst
 SO14      324efbd  record on L11    see record                                                      release_1_4.rst
 G1        e58f6f5  tree step        see record                                                      clock_growth.rst
+R7        a7bdb63  release 1.4      2.090 / 2.688 / 1.844  0    0.001   0         0     892,277   release_1_4.rst
 ========  =======  ===============  =====================  ===  ======  ========  ====  ========  =========================
 
 S1 and S2 ran on the link layer while it was still being written (the working
@@ -119,6 +120,9 @@ command line) were trials in build folders of their own; CS2's hold is
 under the flow's SDC with that uncertainty. L11 is the derivative's layout
 at ac146e4, equal to CS2's, and SO14 its whole run with --record. G1 is the
 set of scratch builds and probes that found what grew release 1.2's
-clock trees.
+clock trees. R7 is the release run of release 1.4: make signoff from
+a clean checkout of a7bdb63, with the derivative's sign-off run as its
+release run, rebuilding L9, L10 and L11 byte for byte. The README quotes
+R7 for L11.
 Synthesis areas are the netlist's logic cells; layout areas are the
 placed standard cells after the tree and repair, fill aside.
