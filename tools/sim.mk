@@ -9,11 +9,19 @@ SIM_THREADS ?= $(THREADS)
 
 SIM_RUN = $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) +define+FUNCTIONAL
 
-# Kit cell and SRAM models; the SRAM model's functional branch needs FUNCTIONAL.
+# Top modules, defines and include folders of a run, for the make files
+# outside this folder
+sim_tops    = $(addprefix --top ,$(1))
+sim_defines = $(addprefix +define+,$(1))
+sim_incdirs = $(addprefix +incdir+,$(1))
+
+# Kit cell and SRAM models; the SRAM models' functional branch needs
+# FUNCTIONAL. Each SRAM kind of SRAM_MACROS brings its own model and the
+# behavioural core of its port count (the two-port core is the ideal one).
+sram_core  = $(firstword $(wildcard $(SRAM_KIT)/verilog/RM_IHPSG13_$(word 3,$(subst _, ,$(1)))_core_behavioral_bm_bist*.v))
 SIM_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
              $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-             $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
-             $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+             $(foreach macro,$(SRAM_MACROS),$(SRAM_KIT)/verilog/$(macro).v $(call sram_core,$(macro)))
 
 SCAN_NETLIST   ?= $(PLACED_NETLIST)
 SCAN_DIR       ?= $(BUILD)/s/scan
@@ -34,7 +42,7 @@ scan-shift: $(SCAN_NETLIST)
 	rm -f $(SCAN_DIR)/chains.json $(SCAN_DIR)/scan_chains.svh $(SCAN_DIR)/trace.log $(SCAN_DIR)/sim.log
 	status=0; \
 	$(PYTHON) scripts/scan_trace.py --netlist $(SCAN_NETLIST) --top $(TOP) $(SCAN_TRACE_ARGS) \
-	  --liberty $(STDCELL_SLOW_LIB) --liberty $(SRAM_SLOW_LIB) --domains $(SCAN_DOMAINS) \
+	  --liberty $(STDCELL_SLOW_LIB) $(addprefix --liberty ,$(SRAM_SLOW_LIB)) --domains $(SCAN_DOMAINS) \
 	  --json $(SCAN_DIR)/chains.json --header $(SCAN_DIR)/scan_chains.svh \
 	  2>&1 | tee $(SCAN_DIR)/trace.log || status=1; \
 	$(SIM_RUN) -nospecify +incdir+$(SCAN_DIR) $(SIM_MODELS) $(SCAN_NETLIST) \

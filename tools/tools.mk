@@ -41,13 +41,13 @@ EQCHECK_BUDGET = 900
 equiv: | $(PLACE_STAMP)
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
-	$(GATESYN) ref --top $(TOP) --lib $(STDCELL_SLOW_LIB) --lib $(SRAM_SLOW_LIB) \
+	$(GATESYN) ref --top $(TOP) --lib $(STDCELL_SLOW_LIB) $(addprefix --lib ,$(SRAM_SLOW_LIB)) \
 	  --remove-port scan_out --findings $(EQCHECK_DIR)/in/reference.findings \
 	  -o $(EQCHECK_DIR)/in/reference.v $(RTL_FILES) 2>&1 | tee $(EQCHECK_DIR)/reference.log
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
 	$(PYTHON) tools/eqcheck_job.py --folder $(EQCHECK_DIR) --top $(TOP) \
 	  --netlist $(PLACED_NETLIST) --remove-port scan_out \
-	  --lib $(STDCELL_SLOW_LIB) --lib $(SRAM_SLOW_LIB) \
+	  --lib $(STDCELL_SLOW_LIB) $(addprefix --lib ,$(SRAM_SLOW_LIB)) \
 	  --clock link_clk --clock pix_clk --clock byp_clk --constant scan_en=0 \
 	  --hints in/stages --threads $(THREADS) --budget $(EQCHECK_BUDGET)
 	cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.log
