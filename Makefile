@@ -19,16 +19,33 @@ BUILD   := build
 RTL_FILES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_SDC  := constraints/$(TOP)_flow.sdc
+# Files that follow each mode's own SDC, such as a derivative's crossings
+MODE_SDC_EXTRA ?=
+
+# Flow settings, and the files that they include
+FLOW_CONFIG       ?= flow/config.mk
+FLOW_CONFIG_FILES ?=
+flow_setting       = $(shell $(PYTHON) -c 'import sys; sys.path.insert(0, "scripts"); \
+                       from check_floorplan import Settings; print(Settings("$(FLOW_CONFIG)")[sys.argv[1]])' $(1))
 
 # ============================================================================
 # Kit views
 # ============================================================================
 KIT              := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STDCELL_SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-SRAM_SLOW_LIB    := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 TECH_LEF         := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 CELL_LEF         := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-SRAM_LEF         := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+
+# SRAM kinds in the order that the flow settings give them (SRAM_MASTER).
+# Each view list holds one file per kind, in that order.
+SRAM_MACROS := $(call flow_setting,SRAM_MASTER)
+ifeq ($(SRAM_MACROS),)
+  $(error no SRAM_MASTER could be read from $(FLOW_CONFIG))
+endif
+SRAM_KIT       := $(KIT)/sg13g2_sram
+sram_views      = $(foreach macro,$(SRAM_MACROS),$(SRAM_KIT)/$(1)/$(macro)$(2))
+SRAM_SLOW_LIB  := $(call sram_views,lib,_slow_1p08V_125C.lib)
+SRAM_LEF       := $(call sram_views,lef,.lef)
 
 # ============================================================================
 # Build folders
@@ -51,10 +68,6 @@ FINAL_DEF      := $(FINAL_DIR)/$(TOP).def
 FINAL_GDS      := $(FINAL_DIR)/$(TOP).gds
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-
-# Flow settings, and the files that they include
-FLOW_CONFIG       ?= flow/config.mk
-FLOW_CONFIG_FILES ?=
 
 SCAN_DIR   := $(BUILD)/scan
 XCHECK_DIR := $(BUILD)/xcheck
@@ -216,8 +229,13 @@ $(FINISH_STAMP): | $(ECO_STAMP)
 .PHONY: place-timing
 place-timing:
 	for mode in func shift; do \
+	  sdc=$(CURDIR)/constraints/$(TOP)_$$mode.sdc; \
+	  if [ -n "$(MODE_SDC_EXTRA)" ]; then \
+	    mkdir -p $(PLACED_DIR); sdc=$(CURDIR)/$(PLACED_DIR)/$(TOP)_$$mode.sdc; \
+	    $(PYTHON) scripts/sdc_inline.py constraints/$(TOP)_$$mode.sdc $(MODE_SDC_EXTRA) $$sdc || exit 1; \
+	  fi; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=3_timing_$$mode \
-	    TIMING_MODE=$$mode TIMING_SDC=$(CURDIR)/constraints/$(TOP)_$$mode.sdc || exit 1; \
+	    TIMING_MODE=$$mode TIMING_SDC=$$sdc || exit 1; \
 	done
 
 .PHONY: flow-check floorplan-check
@@ -240,10 +258,9 @@ floorplan-check:
 # Layout after placement
 # ============================================================================
 KIT_LIB          := $(KIT)/sg13g2_stdcell/lib
-SRAM_LIB_STEM    := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
 SLOW_LIBS        := $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)
-TYP_LIBS         := $(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIB_STEM)_typ_1p20V_25C.lib
-FAST_LIBS        := $(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB_STEM)_fast_1p32V_m55C.lib
+TYP_LIBS         := $(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(call sram_views,lib,_typ_1p20V_25C.lib)
+FAST_LIBS        := $(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(call sram_views,lib,_fast_1p32V_m55C.lib)
 RCX_RULES        := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 .PHONY: rules-check clock-check layout-images
@@ -275,8 +292,6 @@ trial-clock-check:
 # missing database fails its stage.
 SPARE_STAGES ?= 3_place 4_cts 5_route 6_final
 SPARE_PLAN   := $(FLOW_RESULTS)/spare_plan.txt
-flow_setting  = $(shell $(PYTHON) -c 'import sys; sys.path.insert(0, "scripts"); \
-                  from check_floorplan import Settings; print(Settings("$(FLOW_CONFIG)")[sys.argv[1]])' $(1))
 
 .PHONY: spare-check
 spare-check:
@@ -310,21 +325,24 @@ bench:
 
 # Whole flow to GDS and the hand-off views, the own checks, every sign-off
 # check, and then the timing models against that run, for release 1.2's
-# layout L9, the ECO's layout L10 (make/eco_checks.mk) and the compact
-# derivative (make/compact.mk). L9 and L10 share only L9's layout, and the
-# derivative nothing, so the three run side by side once L9 is built, each
-# in a make of its own; the others' output follows L10's. The flow's own
-# stages must run one at a time, so its make always gets -j1.
+# layout L9, the ECO's layout L10 (make/eco_checks.mk), the compact
+# derivative (make/compact.mk) and the single-port derivative (make/sp.mk).
+# L9 and L10 share only L9's layout, and the derivatives nothing, so the
+# four run side by side once L9 is built, each in a make of its own; the
+# others' output follows L10's. The flow's own stages must run one at a
+# time, so its make always gets -j1.
 .PHONY: signoff-base
 signoff: layout
 	mkdir -p $(BUILD)/signoff
 	status=0; \
 	$(MAKE) --no-print-directory signoff-base > $(BUILD)/signoff/signoff-base.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory signoff-compact > $(BUILD)/signoff/signoff-compact.log 2>&1 & compact=$$!; \
+	$(MAKE) --no-print-directory signoff-sp > $(BUILD)/signoff/signoff-sp.log 2>&1 & single=$$!; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	wait $$base || { echo "signoff: release 1.2's level failed"; status=1; }; \
 	wait $$compact || { echo "signoff: the compact derivative failed"; status=1; }; \
-	cat $(BUILD)/signoff/signoff-base.log $(BUILD)/signoff/signoff-compact.log; \
+	wait $$single || { echo "signoff: the single-port derivative failed"; status=1; }; \
+	cat $(BUILD)/signoff/signoff-base.log $(BUILD)/signoff/signoff-compact.log $(BUILD)/signoff/signoff-sp.log; \
 	exit $$status
 
 signoff-base: layout
@@ -398,6 +416,12 @@ ci:
 	$(MAKE) floorplan-check
 	$(MAKE) compact-place
 	$(MAKE) compact-floorplan-check
+	$(MAKE) sp-bench
+	$(MAKE) sp-compare
+	$(MAKE) sp-assert
+	$(MAKE) sp-place
+	$(MAKE) sp-floorplan-check
+	$(MAKE) sp-early
 
 # ============================================================================
 # Reference model
@@ -417,3 +441,6 @@ include make/views.mk
 include make/faults.mk
 include make/eco.mk
 include make/compact.mk
+include make/sp.mk
+include make/sp_verify.mk
+include make/sp_assert.mk

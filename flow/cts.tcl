@@ -43,12 +43,13 @@ set ::clock_tree_built 1
 read_sdc $::env(CTS_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Where SRAM_HOLD_UNCERTAINTY is set, hold into the SRAMs is repaired to
-# that much more clock uncertainty at their clock pins, since the extracted
-# wires there take most of the repair's margin.
+# Where SRAM_HOLD_UNCERTAINTY is set, hold into the SRAMs (every kind that
+# SRAM_MASTER lists) is repaired to that much more clock uncertainty at
+# their clock pins, since the extracted wires there take most of the
+# repair's margin.
 if { [env_var_exists_and_non_empty SRAM_HOLD_UNCERTAINTY] } {
   foreach inst [$block getInsts] {
-    if { [[$inst getMaster] getName] ne $::env(SRAM_MASTER) } {
+    if { [[$inst getMaster] getName] ni $::env(SRAM_MASTER) } {
       continue
     }
     foreach iterm [$inst getITerms] {

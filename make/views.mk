@@ -12,12 +12,11 @@ VIEW_MODELS     := func_slow func_typ func_fast shift_slow shift_fast
 
 # Cell views as the flow reads them, which the models are written with
 FLOW_PLATFORM   := $(FLOW_HOME)/platforms/ihp-sg13g2
-SRAM_VIEWS      := $(KIT)/sg13g2_sram
-VIEW_LIBS_slow  := $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_VIEWS)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-VIEW_LIBS_typ   := $(FLOW_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_VIEWS)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
-VIEW_LIBS_fast  := $(FLOW_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_VIEWS)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+VIEW_LIBS_slow  := $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(call sram_views,lib,_slow_1p08V_125C.lib)
+VIEW_LIBS_typ   := $(FLOW_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(call sram_views,lib,_typ_1p20V_25C.lib)
+VIEW_LIBS_fast  := $(FLOW_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(call sram_views,lib,_fast_1p32V_m55C.lib)
 VIEW_TECH_LEF   := $(FLOW_PLATFORM)/lef/sg13g2_tech.lef
-VIEW_CELL_LEFS  := $(VIEW_TECH_LEF) $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_VIEWS)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+VIEW_CELL_LEFS  := $(VIEW_TECH_LEF) $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef $(call sram_views,lef,.lef)
 RULES_TCL       := $(FLOW_WORK)/objects/ihp-sg13g2/$(TOP)/base/manufacturing_rules.tcl
 
 # Layout the views are written from, and the sign-off run of that layout
@@ -45,7 +44,7 @@ VIEW_SESSION = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEWS_DIR=$(CURDI
 # One mode at one corner, named by the shell variables mode and corner:
 # its hand-off SDC, then its timing model, each in a session of its own
 VIEW_MODEL_COMMANDS = \
-  $(PYTHON) scripts/sdc_inline.py constraints/$(TOP)_$$mode.sdc $(VIEWS_WORK)/$(TOP)_$$mode.sdc && \
+  $(PYTHON) scripts/sdc_inline.py constraints/$(TOP)_$$mode.sdc $(MODE_SDC_EXTRA) $(VIEWS_WORK)/$(TOP)_$$mode.sdc && \
   $(VIEW_SESSION) RUN_LOG_NAME_STEM=7_views_$${mode}_$$corner VIEW=constraints \
     VIEW_MODE=$$mode VIEW_CORNER=$$corner MODE_SDC=$(CURDIR)/$(VIEWS_WORK)/$(TOP)_$$mode.sdc && \
   $(VIEW_SESSION) RUN_LOG_NAME_STEM=7_views_$${mode}_$${corner}_model VIEW=timing \

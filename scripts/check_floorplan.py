@@ -34,6 +34,9 @@ PIN_SIDES = [
 
 # Pins a clock path passes through, in order of preference
 CLOCK_THROUGH = ("CLK", "A", "I")
+# Buffers and inverters a scan path may pass between two chain members: a
+# chain's last flop can also drive a wide select through a buffer tree.
+SCAN_PATH_CELLS = 16
 SPARE_PREFIX = "spare_"         # spare cells, flow/spare_cells.tcl
 
 
@@ -275,7 +278,9 @@ def run(def_path, config_path):
     target = float(setting(settings, "TARGET_UTILIZATION"))
     checks.record("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
                   f"{utilization:.1f}% (target {target:.0f} +/- {UTILIZATION_TOLERANCE:.0f}), "
-                  f"cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_width:.1f} x {core_height:.1f} um")
+                  f"cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_width:.1f} x {core_height:.1f} um"
+                  + ("" if abs(utilization - target) <= UTILIZATION_TOLERANCE
+                     else f", {abs(utilization - target):.1f} points off the target"))
     aspect = core_height / core_width
     planned_aspect = float(setting(settings, "CORE_ASPECT_RATIO"))
     die_width, die_height = die_ux - die_lx, die_uy - die_ly
@@ -287,12 +292,14 @@ def run(def_path, config_path):
                   f"core height/width {aspect:.3f}, die {die_width:.2f} x {die_height:.2f} um, height/width "
                   f"{die_aspect:.3f} (plan {planned_aspect}), die area {die_area:,.0f} um2"
                   + ("" if area_max == float("inf") else f" (at most {area_max:,.0f})" if die_area <= area_max
-                     else f", over the {area_max:,.0f} um2 that the outline allows"))
+                     else f", over the {area_max:,.0f} um2 that the outline allows")
+                  + ("" if abs(aspect - planned_aspect) <= 0.02 and abs(die_aspect - planned_aspect) <= 0.02
+                     else ", off the planned width to height"))
 
     # Macros: rows, columns and orientations
     corridor = float(setting(settings, "BYPASS_CORRIDOR_WIDTH"))
     if settings.optional("MACRO_ROWS"):
-        checks_column(checks, settings, components, macros, core, corridor, box)
+        checks_column(checks, settings, components, macros, core, corridor, box, row_height)
     else:
         checks_two_columns(checks, settings, components, macros, core, corridor, box, core_height)
 
@@ -338,8 +345,10 @@ def run(def_path, config_path):
             misses.append(f"{name} at ({pin['x']:.1f}, {pin['y']:.1f}) on {pin['layer']}, planned {side} on {layer}")
         if re.match(r"byp_(in|out|clk)", name) and pin["x"] < core_ux - corridor - 10:
             misses.append(f"{name} at x {pin['x']:.1f}, west of the corridor")
-    clock_x = float(settings.optional("CLOCK_PIN_X", (die_lx + die_ux) / 2))
     for clock in ("link_clk", "pix_clk"):
+        # LINK_CLOCK_PIN_X or PIX_CLOCK_PIN_X where the clocks enter apart
+        clock_x = float(settings.optional(f"{clock.split('_')[0].upper()}_CLOCK_PIN_X",
+                                          settings.optional("CLOCK_PIN_X", (die_lx + die_ux) / 2)))
         pin = design["pins"].get(clock)
         if pin is None or pin["x"] is None or abs(pin["x"] - clock_x) > CENTRE_TOLERANCE:
             misses.append(f"{clock} not within {CENTRE_TOLERANCE:g} um of x {clock_x:.1f}")
@@ -429,19 +438,20 @@ def checks_two_columns(checks, settings, components, macros, core, corridor, box
                   f"{len(MACRO_PLAN)} macros in their rows, R0 or MX as planned")
 
 
-def checks_column(checks, settings, components, macros, core, corridor, box):
+def checks_column(checks, settings, components, macros, core, corridor, box, row_height):
     """One column from north to south as MACRO_ROWS lists it, at the edge that MACRO_COLUMN names."""
     core_lx, core_ly, core_ux, core_uy = core
-    sram = setting(settings, "SRAM_MASTER")
+    srams = setting(settings, "SRAM_MASTER").split()
     plan = setting(settings, "MACRO_ROWS").split()
     rows = list(zip(plan[0::2], [{"R0": "N", "MX": "FS"}[orient] for orient in plan[1::2]]))
     side = setting(settings, "MACRO_COLUMN")
-    channel = float(setting(settings, "MACRO_CHANNEL"))
+    # One depth for each channel from north to south; the last one repeats.
+    channel_plan = [float(depth) for depth in setting(settings, "MACRO_CHANNEL").split()]
     keepout = float(setting(settings, "MACRO_KEEPOUT"))
     misses = []
     boxes = []
     for key, orient in rows:
-        names = [name for name, c in macros.items() if c["master"] == sram and key in re.split(r"[/.]", plain(name))]
+        names = [name for name, c in macros.items() if c["master"] in srams and key in re.split(r"[/.]", plain(name))]
         if len(names) != 1:
             misses.append(f"{key}: {len(names)} instances")
             continue
@@ -456,12 +466,23 @@ def checks_column(checks, settings, components, macros, core, corridor, box):
             misses.append(f"{key} ends at {ux:.2f}, corridor from {core_ux - corridor:.2f}")
     if len(macros) != len(rows):
         misses.append(f"{len(macros)} macros, plan {len(rows)}")
+    # The column's top stands MACRO_TOP_GAP below the core, rounded down to
+    # the four-row step of the macro rows.
+    top_gap = settings.optional("MACRO_TOP_GAP")
+    if top_gap and boxes:
+        gap = core_uy - boxes[0][3]
+        if not float(top_gap) - 0.01 <= gap < float(top_gap) + 4 * row_height + 0.01:
+            misses.append(f"{boxes[0][0]} stands {gap:.1f} um below the core's top, plan {float(top_gap):g}")
+
+    # A channel opens wherever pins face the gap: under an R0 macro or over
+    # an MX one.
     channels = []
     for (key, orient, ly, uy), (next_key, next_orient, next_ly, next_uy) in zip(boxes, boxes[1:]):
         gap = ly - next_uy
         if gap < 0:
             misses.append(f"{next_key} is not below {key}")
-        elif orient == "N" and next_orient == "FS":
+        elif orient == "N" or next_orient == "FS":
+            channel = channel_plan[min(len(channels), len(channel_plan) - 1)]
             channels.append(gap)
             if abs(gap - channel) > ROW_TOLERANCE:
                 misses.append(f"channel between {key} and {next_key} is {gap:.1f} um, plan {channel:g}")
@@ -531,7 +552,7 @@ def checks_scan(checks, settings, design, masters):
     def follow(net):
         """Scan inputs and scan-out ports behind a net, through buffers and inverters."""
         frontier, seen = [net], {net}
-        for _ in range(8):
+        for _ in range(SCAN_PATH_CELLS):
             found, ahead = [], []
             for current in frontier:
                 for owner, pin in pins_of_net.get(current, []):

@@ -2,13 +2,14 @@
 # ============================================================================
 # sdc_inline.py : writes an SDC with its sibling files inlined
 # ============================================================================
-"""Usage: sdc_inline.py SOURCE.sdc OUTPUT.sdc
+"""Usage: sdc_inline.py SOURCE.sdc [MORE.sdc...] OUTPUT.sdc
 
 The flow copies its SDC into its own folders, where the constraints' sibling
 files are out of reach. Each line 'source [file join $constraints NAME]' is
 replaced by the text of NAME from the folder of the file that holds it.
 Other source lines, such as the sign-off command's port-budget script, stay
-as they are.
+as they are. Further sources follow the first in the order given, as a
+derivative's crossings follow the mode's own file.
 """
 
 import pathlib
@@ -37,12 +38,19 @@ def inline(path, depth=0):
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) < 3:
         sys.exit(__doc__)
-    source = pathlib.Path(sys.argv[1])
-    output = pathlib.Path(sys.argv[2])
-    text = [f"# Written by scripts/sdc_inline.py from {source}; edit that file instead."]
-    text.extend(inline(source))
+    sources = [pathlib.Path(name) for name in sys.argv[1:-1]]
+    output = pathlib.Path(sys.argv[-1])
+    for source in sources:
+        if not source.is_file():
+            sys.exit(f"sdc_inline: {source} is missing")
+    names = " and ".join(str(source) for source in sources)
+    text = [f"# Written by scripts/sdc_inline.py from {names}; edit {'that file' if len(sources) == 1 else 'those files'} instead."]
+    for index, source in enumerate(sources):
+        if index > 0:
+            text.append(f"# ---- {source} ----")
+        text.extend(inline(source))
     output.parent.mkdir(parents=True, exist_ok=True)
     output.write_text("\n".join(text) + "\n")
 
