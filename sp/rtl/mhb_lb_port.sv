@@ -34,9 +34,12 @@ module mhb_lb_port #(
 );
 
   // ==========================================================================
-  // Holding register and pending write
+  // Holding register and row write
   // ==========================================================================
   // An even word waits for its odd partner, so that a row is written once.
+  // The row write is pending at the port in the clock in which the odd word
+  // arrives, or the wait of a lone even word ends, and goes to the macros at
+  // that clock's edge.
   logic        hold_valid;
   logic [8:0]  hold_row;
   logic [95:0] hold_data;
@@ -56,22 +59,23 @@ module mhb_lb_port #(
   assign paired  = odd_in & hold_valid & (hold_row == word_address[9:1]);
   assign flush   = ~word_valid & hold_valid & (hold_age == 4'(HOLD_WAIT - 1));
 
+  assign pend_valid = odd_in | flush;
+  assign pend_row   = odd_in ? word_address[9:1] : hold_row;
+  assign pend_mask  = {odd_in, paired | flush};
+  assign pend_low   = hold_data;
+  assign pend_high  = word_data;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
       hold_age   <= '0;
-      pend_valid <= 1'b0;
-      pend_mask  <= '0;
     end else begin
       hold_valid <= even_in | (hold_valid & ~paired & ~flush);
       hold_age   <= even_in ? 4'd0 : hold_age + 4'd1;
-      pend_valid <= odd_in | flush;
-      pend_mask  <= {odd_in, paired | flush};
     end
   end
 
   logic hold_clk;
-  logic pend_clk;
 
   mhb_clock_gate u_hold_gate (
     .clk         (clk),
@@ -80,22 +84,9 @@ module mhb_lb_port #(
     .gated_clk   (hold_clk)
   );
 
-  mhb_clock_gate u_pend_gate (
-    .clk         (clk),
-    .enable      (odd_in | flush),
-    .scan_enable (scan_enable),
-    .gated_clk   (pend_clk)
-  );
-
   always_ff @(posedge hold_clk) begin
     hold_row  <= word_address[9:1];
     hold_data <= word_data;
-  end
-
-  always_ff @(posedge pend_clk) begin
-    pend_row  <= odd_in ? word_address[9:1] : hold_row;
-    pend_low  <= hold_data;
-    pend_high <= word_data;
   end
 
   // ==========================================================================

@@ -44,7 +44,6 @@ module mhb_lb_take #(
   logic [LAST:1] stage_valid;
   logic [LAST:1] stage_first;
   logic [LAST:1] stage_phase;
-  logic [10:0]   stage_pointer [LAST:1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -58,32 +57,52 @@ module mhb_lb_take #(
     end
   end
 
-  logic pointer_clk;
+  // issue addresses
+  // Slot k of the ring takes the address issued while the ring index is k,
+  // so stage j's address is in slot index - j. The ring is longer than the
+  // pipeline, so no slot is written again while its stage is valid.
+  logic [3:0]  ring_index;
+  logic [10:0] ring [16];
 
-  mhb_clock_gate u_pointer_gate (
-    .clk         (clk),
-    .enable      (issue_valid | (|stage_valid[LAST-1:1])),
-    .scan_enable (scan_enable),
-    .gated_clk   (pointer_clk)
-  );
-
-  always_ff @(posedge pointer_clk) begin
-    stage_pointer[1] <= issue_pointer;
-    for (int k = 2; k <= LAST; k++) begin
-      stage_pointer[k] <= stage_pointer[k-1];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_index <= '0;
+    end else begin
+      ring_index <= ring_index + 4'd1;
     end
   end
 
+  for (genvar k = 0; k < 16; k++) begin : g_slot
+    logic        slot_clk;
+    logic [10:0] address;
+
+    mhb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (issue_valid && (ring_index == 4'(k))),
+      .scan_enable (scan_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      address <= issue_pointer;
+    end
+
+    assign ring[k] = address;
+  end
+
   // oldest outstanding request
+  logic [3:0] oldest_stage;
+
   always_comb begin
-    oldest = stage_pointer[1];
+    oldest_stage = 4'd1;
     for (int k = 2; k <= LAST; k++) begin
       if (stage_valid[k]) begin
-        oldest = stage_pointer[k];
+        oldest_stage = 4'(k);
       end
     end
   end
 
+  assign oldest       = ring[ring_index - oldest_stage];
   assign oldest_valid = |stage_valid;
 
   // ==========================================================================

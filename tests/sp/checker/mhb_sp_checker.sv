@@ -121,11 +121,7 @@ module mhb_sp_checker #(
 
   // 11-bit addresses of the words in the holding and pending registers
   logic [10:0] hold_tag;
-  logic [10:0] pend_low_tag;
-  logic [10:0] pend_high_tag;
   bit          hold_tag_known  = 1'b0;
-  bit          pend_low_known  = 1'b0;
-  bit          pend_high_known = 1'b0;
 
   // Issues of the last LAST + 1 pixel clocks, entry k issued k clocks
   // before the current sample. Entry LAST + 1 was taken at the last rising
@@ -264,7 +260,10 @@ module mhb_sp_checker #(
       served.push_back(entry);
     end
 
-    // Macro writes against the outstanding requests, then the shadow
+    // Macro writes against the outstanding requests, then the shadow. A
+    // row write takes its low half from the holding register and its high
+    // half from the writer's word register in the same clock.
+    word_tag = `SP_CHECK_DUT.u_lb_wr.write_pointer - 11'd1;
     if (`SP_CHECK_DUT.u_lb_port.mem_enable === 1'b1 && `SP_CHECK_DUT.u_lb_port.mem_write === 1'b1) begin
       row  = `SP_CHECK_DUT.u_lb_port.mem_address;
       mask = `SP_CHECK_DUT.u_lb_port.mem_write_mask;
@@ -274,8 +273,8 @@ module mhb_sp_checker #(
         for (int half = 0; half < 2; half++) begin
           if (mask[32*half] !== 1'b1) continue;
           address   = {row, 1'(half)};
-          tag       = half == 0 ? pend_low_tag : pend_high_tag;
-          tag_known = half == 0 ? pend_low_known : pend_high_known;
+          tag       = half == 0 ? hold_tag : word_tag;
+          tag_known = half == 0 ? hold_tag_known : `SP_CHECK_DUT.u_lb_wr.word_valid === 1'b1;
           armed[WRITE_OUTSTANDING]++;
           for (int k = 1; k <= LAST + 1; k++) begin
             if (!issue_valid[k] || issue_address[k][9:0] != address) continue;
@@ -298,14 +297,7 @@ module mhb_sp_checker #(
       end
     end
 
-    // Register tags follow the port's own load enables.
-    word_tag = `SP_CHECK_DUT.u_lb_wr.write_pointer - 11'd1;
-    if (`SP_CHECK_DUT.u_lb_port.u_pend_gate.enable === 1'b1) begin
-      pend_low_tag    = hold_tag;
-      pend_low_known  = hold_tag_known;
-      pend_high_tag   = word_tag;
-      pend_high_known = `SP_CHECK_DUT.u_lb_wr.word_valid === 1'b1;
-    end
+    // The holding register's tag follows the port's own load enable.
     if (`SP_CHECK_DUT.u_lb_port.u_hold_gate.enable === 1'b1) begin
       hold_tag       = word_tag;
       hold_tag_known = `SP_CHECK_DUT.u_lb_wr.word_valid === 1'b1;
@@ -377,7 +369,7 @@ module mhb_sp_checker #(
       armed[TAKE_LATE]++;
       if (`SP_CHECK_DUT.u_lb_take.return_empty !== 1'b0) begin
         report(TAKE_LATE, $sformatf("word %0d due with the return FIFO empty",
-                                    `SP_CHECK_DUT.u_lb_take.stage_pointer[`SP_CHECK_DUT.u_lb_take.LAST]));
+                                    issue_address[LAST]));
       end
     end
 
