@@ -44,3 +44,18 @@ mhb_core_eco,setup_slack_ns,0.374584
 mhb_core_eco,synth_cells,30216
 mhb_core_eco,timed_endpoints,40903
 mhb_core_eco,wire_length_um,2.98908e+06
+mhb_core_sp,bench_cycles,32828
+mhb_core_sp,bench_lb_words_per_kcycle,1000
+mhb_core_sp,cell_area_um2,1.15376e+06
+mhb_core_sp,core_area_um2,2.53127e+06
+mhb_core_sp,die_area_um2,2.59987e+06
+mhb_core_sp,excepted_endpoints,7762
+mhb_core_sp,exceptions,18
+mhb_core_sp,hold_slack_ns,0.061419
+mhb_core_sp,max_delays_ns,68.535
+mhb_core_sp,period_ns,8.333
+mhb_core_sp,power_mw,31.3062
+mhb_core_sp,setup_slack_ns,0.793943
+mhb_core_sp,synth_cells,36055
+mhb_core_sp,timed_endpoints,56049
+mhb_core_sp,wire_length_um,3.46138e+06
