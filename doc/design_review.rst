@@ -8,7 +8,9 @@ mhb_core design review
 The plan was reviewed before design work by reading and arithmetic only,
 against the requirements, in reads that each looked for one kind of failure:
 ordinary operation; limits, errors and mode changes; and budgets. A second
-read of the plan later added the cases in section 3. Each row gives the
+read of the plan later added the cases in section 3, and the plans of the
+release 1.3 change and of the two derivatives were read in the same way
+(sections 4 to 6). Each row gives the
 failing case, its severity and the fix taken into the specification, then
 the bench run, assertion or layout check that covers it and that item's
 result in the last whole sign-off run. Bench runs are named by their plusargs
@@ -176,7 +178,68 @@ C6    overflow left by the repairs' incremental routing     medium    the overfl
       is only a warning, so routing starts on it                                                                                                            there
 ====  ====================================================  ========  ====================================================  ==============================  ===========
 
-6 Results in the release run
+6 Cases of the single-port derivative
+=====================================
+
+The plan of the single-port derivative (block specification, section 15)
+was read for cases that could fail before its RTL was written, which gave
+S1 to S4. The derivative's first runs added P1 to P6. The table gives each
+case, what covers it and its result on the RTL of sp/ (make sp-compare and
+make sp-assert, tests/sp/README.rst and tests/sp/checker/README.rst), in the
+testbench's runs on that RTL, and on layout L13.
+
+====  ====================================================  ========  ====================================================  ==============================  ===========
+No.   Failing case                                          Severity  Fix or outcome                                        Covered by                      Result
+====  ====================================================  ========  ====================================================  ==============================  ===========
+S1    after a lock loss lines can start on an odd word;     high      every write to the kept row, whole or masked half,    odd_lines (38 odd lines);       pass
+      with the reader under about 1.9 us behind the                   clears it                                             assertions served_kept and
+      writer, a row read for its even word, then its odd                                                                    served_macro; planted fault 13
+      half written with the mask, returns the old odd
+      word from the kept row
+S2    releasing only returned words never releases the      high      the released pointer walks toward the lower of the    lockloss_400 (fill 404 at the   pass
+      words that the reader skips, so the writer sees the             read pointer and the oldest request in flight         loss, never full after);
+      buffer full after 1,024 words at start-up, or 624                                                                     assertions release_read and
+      after a lock loss at a fill of 400, and stalls                                                                        release_oldest
+S3    a short link reset in mid-traffic empties the         high      the link reset reaches the pixel side at once,        short_reset_inflight (20 ns,    pass
+      return FIFO's link side while words are in flight,              clears the issue pipeline's valid bits and resets     16 clocks of FILL_COLOR);
+      and the fixed take then pops an empty FIFO                      the return FIFO's pixel side; every pop is gated on   link_reset (1 ns); assertions
+                                                                      a non-empty FIFO; up to D + 3 words are lost          take_late, ret_pop_empty
+S4    a read can wait for two writes (a lone even word's    low       D = 13; the worst round trip is counted in section    round_trip: worst 6 pixel       pass
+      masked write, then its partner's), so a D of 10 to              15.2 of the block specification                      clocks of 11 allowed, 49
+      12 can take a word before it returns                                                                                  reads behind masked writes
+P1    requests wait behind every write, so the port serves  high      hits on the kept row and the holding register are     testbench runs workload,        pass
+      0.5 requests per link clock where the reader needs              served beside a write; only a macro read waits        line_phase, worst_lag and
+      0.62: words came late and shifted (four testbench                                                                     buffer on the RTL
+      runs failed on the first RTL)
+P2    a lone even word written after four link clocks       medium    the wait is 16 link clocks, longer than the shortest  checker run hold (24 hold       pass
+      leaves the holding register before any request can              round trip of about eight                             hits); planted fault 15
+      reach it, so the held-word path is never used
+P3    while unlocked the read pointer runs past the         medium    a pending line marker bounds the released pointer     assertion release_oldest in     pass
+      marker at which the next read starts, so the first              too                                                   odd_lines, hold and
+      words of that line are released before they are                                                                       short_reset_inflight
+      requested (as in release 1.3)
+P4    a pixel reset clears the character delay, so the ten  low       stated (block specification, section 15.3;           pixel_reset (rule R3)           pass
+      clocks of characters before it are not sent                     interface specification, section 7)
+P5    the FIFOs' entries, read across the domains, were     medium    constraints/mhb_core_sp.sdc bounds them by the        synthesis S7; sign-off          pass
+      timed as synchronous paths (2.45 ns missed in                   crossing bound                                        crossings and slack
+      synthesis)
+P6    one late word would shift every later word by one     low       stated; the round trip is 6 of 11 clocks              round_trip, planted fault       listed
+      slot until the next reset                                                                                             fifo_slow_crossing
+P7    the macros and FIFOs raise workload power to          high      the row write goes straight from the holding and      power check of SO15 and SO16    pass
+      31.754 mW on L13, over 31.7 mW                                  word registers, and the take's addresses stay in a    (31.306 mW on L14)
+                                                                      ring
+P8    the new RTL changes the mutant draw, and two          medium    listed in signoff/pending; the four-state             mutants check of SO16;          miss
+      survivors that change no output in the testbench's              comparison bench catches survivor 15                  planted fault
+      runs stay undecided (28 of 30 against 29)                                                                             ring_index_without_reset
+====  ====================================================  ========  ====================================================  ==============================  ===========
+
+The checker's write_outstanding assertion reads "no row is written while a
+request for it is outstanding" word by word: a row write that completes the
+pair of a requested even word from the holding register rewrites that word
+with its own data, which the hold run shows 24 times, and no write changes a
+requested word.
+
+7 Results in the release run
 ============================
 
 R4 rebuilt layout L9 from a clean checkout of release 1.2 and ran the whole

@@ -737,7 +737,109 @@ link, 22 pixel, 3 bypass, 966 cells), put in after detailed placement, with
 every register within 200 um of a module of its own clock. None is used.
 A fix in metal on L11 would be made on them as release 1.3's was on L9's.
 
-14 Not analysed at this level
+14 Single-port derivative (release 1.5)
+======================================
+
+Release 1.5 adds layout L14, the single-port derivative mhb_core_sp:
+release 1.3's function with the line buffer in three single-port SRAMs on
+link_clk, in a die of at most 2,600,000 um2. Its ports, clocks, resets,
+modes, port budgets, scan chains and power supply pins are those of
+sections 4 to 10, and this section gives what differs for the chip. The
+figures come from SO16 and SO17, the derivative's whole sign-off runs on
+L14; the release run R8 rebuilt L14 from a clean checkout
+(runs/release_1_5.rst). The derivative is not signed off: its mutant catch
+misses release 1.3's bar by one mutant (signoff/pending), and every other
+check passes.
+
+Behaviour at the ports. The TMDS characters are those of release 1.3 ten
+pixel clocks later, the writer sees free space up to 13 pixel clocks later
+near a full buffer, and a link reset loses up to 16 words in flight, shown
+as FILL_COLOR (interface specification, section 7). pll_freq_word,
+pll_freq_toggle and the bypass bus are unchanged cycle for cycle. The TV
+sees only the added latency of 135 ns at 74.25 MHz.
+
+Outline. The die is 1,441.92 by 1,803.06 um (2,599,868 um2), with its
+origin at the lower-left corner, and the core 1,421.76 by 1,780.38 um. The
+four SRAMs stand in one column in the north-west corner (block
+specification, section 15.4). The abstract obstructs the block as in
+section 3.3.
+
+Pins. Every edge holds the same pins in the same order as the full-size
+block, on the same layers and pitches, and the check of the derivative's
+abstract holds it to release 1.2's abstract pin by pin. The table below
+gives the groups along the north and south edges, in microns of the die.
+
+================================  =====  ==========================  ==========================
+Pins                              Edge   L11 (x, um)                 L14 (x, um)
+================================  =====  ==========================  ==========================
+ecbus_data, ecbus_k, ecbus_valid  north  700.80 to 744.00            855.36 to 898.56
+lane0_word                        north  754.08 to 895.20            908.64 to 1,049.76
+link_clk                          north  905.28                      1,059.84
+lane1_word                        north  915.36 to 1,056.48          1,069.92 to 1,211.04
+byp_in bus and byp_clk            north  1,431.36 to 1,547.52        1,323.84 to 1,440.00
+tmds_ch0 to tmds_ch2, pix_clk     south  725.28 to 1,085.28,         490.08 to 850.08,
+                                         pix_clk 905.28              pix_clk 670.08
+byp_out bus                       south  1,431.84 to 1,547.04        1,324.32 to 1,439.52
+================================  =====  ==========================  ==========================
+
+The west-edge groups keep their order: the PLL word, toggle, pix_rst_n and
+the ports of scan chains 5 and 6 from y = 21.42 to 118.86 um, and
+link_rst_n, byp_rst_n, test_mode, scan_en and the other chains' ports from
+y = 742.14 to 792.54 um, under the macro column.
+
+Supplies and layers. The TopMetal1 supply straps keep their width of 2.20 um
+and pitch of 75.60 um and run from y = 11.12 to 1,791.94 um: 19 VDD straps
+centred from x = 22.58 to 1,384.48 um and 19 VSS straps from 60.38 to
+1,422.28 um. The reserved Metal5 tracks, the routing layers and TopMetal2's
+freedom are those of section 3. Static IR drop at the workload is 1.03% of
+the supply at most (SO16).
+
+Clocks. The table below gives the project's clock check on L14's routed
+database and the sign-off mean arrival at the registers, which is the
+reference of the port budgets, in ns.
+
+========  ======  ======  ========  ======  =============
+Clock     Corner  Latest  Earliest  Skew    Mean (SO16)
+========  ======  ======  ========  ======  =============
+link_clk  slow    1.788   1.381     0.407   1.775
+link_clk  typ     1.150   0.892     0.258   1.116
+link_clk  fast    0.774   0.598     0.176   0.739
+pix_clk   slow    1.335   1.047     0.288   1.283
+pix_clk   typ     0.855   0.666     0.190   0.814
+pix_clk   fast    0.576   0.441     0.135   0.546
+byp_clk   slow    1.280   1.203     0.077   1.306
+byp_clk   typ     0.821   0.773     0.048   0.826
+byp_clk   fast    0.552   0.529     0.023   0.550
+========  ======  ======  ========  ======  =============
+
+The chip balances its clock sources to the derivative with these figures:
+link_clk arrives 0.19 ns later than in L11 at the slow corner, and pix_clk
+0.08 ns earlier.
+
+Timing models. The derivative's abstract and models are in views/sp/,
+written as those of section 2 and held to the netlist and to SO16 by the
+model check at all five modes and corners. The table below compares the
+main figures with L11's.
+
+====================================  ==============  ==============
+Figure                                L11 (SO14)      L14 (SO16)
+====================================  ==============  ==============
+Setup slack, slow, func               1.848 ns        0.794 ns
+Hold slack, fast                      0.067 ns        0.061 ns
+Power at the workload                 26.88 mW        31.31 mW
+Registers on the scan chains          8,940           12,173
+====================================  ==============  ==============
+
+Spares. L14 has its own spare modules, 84 of the mix of section 11 (54
+link, 27 pixel, 3 bypass, 1,176 cells), put in after detailed placement,
+with every register within 200 um of a module of its own clock. None is
+used.
+
+Density. The kit's density deck on L14's GDS (run D6) finds global Metal2
+at 29.35% and Metal3 at 32.03% against a minimum of 35%, besides Metal5 and
+TopMetal2 (section 15). The chip's fill over the block must make them up.
+
+15 Not analysed at this level
 =============================
 
 The following were not analysed for the block, and stay with the chip or are
@@ -748,8 +850,10 @@ open:
   in SO9. They ran on L9's GDS in run D3 (`make drc-extra`) and on L10's in
   run D4 (`make eco-drc-extra`), each of which found no marker but those of
   Metal5 and TopMetal2 density (section 3.4, and the
-  run record runs/release_1_2.rst). This item lists what stays with the
-  chip: the density of those two layers.
+  run record runs/release_1_2.rst). On L11's GDS (run D5) Metal2 density
+  also misses, at 33.15%, and on L14's (run D6) Metal2 at 29.35% and Metal3
+  at 32.03% (runs/drc_density_l11.txt, runs/drc_density_l14.txt). This item
+  lists what stays with the chip: the density of those layers.
 - Fill in the timing. The sign-off extraction does not see the metal fill,
   since a sign-off run on L5 gave the same slacks and clock arrivals as one
   on L4 without fill. The coupling of the fill to the signal wires is

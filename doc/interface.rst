@@ -520,3 +520,40 @@ A word on byp_in_data with byp_in_valid set leaves on byp_out_data with
 byp_out_valid set exactly two byp_clk edges later. byp_out_valid is 1 for one
 clock for each input word. While byp_out_valid is 0, byp_out_data holds the
 last word sent.
+
+7 Single-port derivative
+========================
+
+The single-port derivative (level mhb_core_sp, block specification,
+section 15) has the ports, registers, link protocol and reset effects given
+above, with the differences in the table below. Its line buffer is read
+through a request FIFO and a return FIFO on the link clock, and the video
+path takes each word D = 13 pixel clocks after the reader decides it, where
+release 1.3 takes it three clocks after.
+
+====================  =========================================================
+Item                  Single-port derivative
+====================  =========================================================
+TMDS characters       those of release 1.3 ten pixel clocks later, the whole
+                      character stream alike (control periods, islands, guard
+                      bands and video)
+Other outputs         pll_freq_word, pll_freq_toggle, byp_out_data,
+                      byp_out_valid and scan_out as in release 1.3, cycle for
+                      cycle; the fill that the frequency loop samples is taken
+                      at the same instant from the same write pointer
+Buffer full           the writer sees a word's space up to D pixel clocks
+                      later, because a word is released only once its data
+                      has been taken, so a line can be dropped where release
+                      1.3 kept it while the buffer is within about D words of
+                      full
+link_rst_n            up to D + 3 words already decided are lost and their
+                      slots show FILL_COLOR, until frame lock is lost as in
+                      section 4.6
+pix_rst_n             as in section 4.6; the words in flight on the link side
+                      are dropped with the pixel side's state, and the ten
+                      clocks of characters that release 1.3 sends just
+                      before the reset are not sent
+Both ports, one       not applicable: one port, and a word that the write
+address               pointer counts is read from the holding register while
+                      it is not yet in a macro
+====================  =========================================================

@@ -602,3 +602,201 @@ wires. The derivative's tree step therefore repairs hold into the SRAMs to
 0.15 ns of clock uncertainty at their clock pins (0.05 ns elsewhere), which
 adds 71 hold buffers. This is a setting of the flow alone; sign-off times
 the block with the constraints of section 8.
+
+15 Single-port derivative
+=========================
+
+The single-port derivative, mhb_core_sp, has release 1.3's function at its
+ports in a die of at most 2,600,000 um2, 13.3% below the compact derivative
+and 35.2% below the full-size outline. Its line buffer holds the same 1,024
+words of 96 bits in three single-port RM_IHPSG13_1P_512x64_c2_bm_bist
+macros on link_clk, which take 450,309 um2 against 903,900 um2 for the six
+two-port macros. A single port has one clock, so the line buffer's
+crossing moves out of the macros into a request FIFO, a link-side port
+engine and a return FIFO. The sources are release 1.3's patched RTL with
+the patch and new modules of sp/ on top (sp/README.rst), built by make
+sp-src; the top module is still mhb_core with the same ports. Clocks,
+modes, constraints and every limit but the outline are those of the
+full-size block.
+
+15.1 Memories
+-------------
+
+Macro s holds slice s (bits 32s+31 to 32s) of both words of a row. Row r
+holds word 2r in bits 31 to 0 and word 2r+1 in bits 63 to 32, so a word
+address w selects row w[9:1] and half w[0]. The three macros share their
+address, enable and write controls. The packet buffer is unchanged.
+
+==========================  ==================================  ===========================================
+Instance                    Macro                               Use
+==========================  ==================================  ===========================================
+u_lb_mem_0 to u_lb_mem_2    RM_IHPSG13_1P_512x64_c2_bm_bist,    line buffer, slice s in u_lb_mem_s, one
+                            link_clk                            access per link clock, written with masks
+u_pkt_mem                   RM_IHPSG13_2P_512x32_c2_bm_bist     packets, as in section 5
+==========================  ==================================  ===========================================
+
+The read clock-to-output is 6.42 ns at the slow corner against the link
+period of 8.333 ns, so each macro's output goes straight into the port
+engine's read register, with no logic before it.
+
+15.2 Line-buffer path
+---------------------
+
+The writer keeps release 1.3's pointer, markers, toggles and full check,
+and hands each accepted word, with its address, to the port engine in the
+clock in which the write pointer counts it. The reader decides the same
+words at the same instants as in release 1.3, and each issued address goes
+to the link side through the request FIFO.
+
+==============  ============  ============================================================
+Unit            Clock         Function
+==============  ============  ============================================================
+u_lb_port       link_clk      holding register, pending row write, one macro access per
+                              clock, kept row, read register, returns in request order
+u_lb_req        pix to link   request FIFO, 16 entries of 10 bits, Gray pointers
+u_lb_ret        link to pix   return FIFO, 16 entries of 96 bits, Gray pointers
+u_lb_take       pix_clk       issue pipeline of D - 1 stages with a ring of the issued
+                              addresses, take into the word register, oldest request in
+                              flight
+u_char_delay    pix_clk       character kind, control and TERC4 inputs of the encoders,
+                              delayed by D - 3 clocks
+==============  ============  ============================================================
+
+Writes. An even word waits in the holding register for its odd partner,
+and the pair is written as one row with every mask bit set, in the clock in
+which the partner stands in the writer's word register. A lone even word is
+written into its half with the mask after 16 link clocks, and an odd word
+whose partner has gone alone is written into its half. The wait is
+longer than the shortest round trip of a request (about eight link clocks),
+so a reader close behind the writer can meet a held word. Writes come at
+most every other clock at the highest write rate of one word per link
+clock, and at most two come in a row (a lone even word and then its
+partner).
+
+Port. The pending write has the port first. A request for the even word in
+the holding register is served from that register, and a request for the
+row of the last macro read (the kept row, still in the read register) from
+the read register. Both need no access and are served beside a write, while
+any other request waits for a clock without one. Every write to the kept
+row, whole or masked half, clears it, so a hit never returns data older than
+the macro's. At the highest write and read rates the port is busy 0.81 of
+the clocks: 0.5 for row writes and 0.31 for reads, since the reader takes
+74.25 words/us and every second word hits the kept row. The engine serves
+one request per clock and pushes each word into the return FIFO two clocks
+after serving it, whatever its source, so the words return in request order.
+A request is served only while the return FIFO, counted with the words in
+those two stages, has room.
+
+Take. The video path takes each word D = 13 pixel clocks after its issue,
+where release 1.3 took it three clocks after. The worst round trip, from the
+issue to the word's arrival at the return FIFO's pixel side, counts as two
+link clocks of synchronizer and two of writes ahead of the read, one queued
+request, three link clocks through the engine and two pixel clocks of
+synchronizer: 93.6 ns, or 7.0 pixel clocks at 74.25 MHz. A word must be
+seen at the pixel side within 11 pixel clocks of its issue to be taken, and
+the comparison bench of tests/sp measured at most 6. The character kind, control and
+TERC4 inputs of the encoders are delayed by D - 3 = 10 clocks to match, so
+the TMDS characters are release 1.3's, ten pixel clocks later. A take finds
+the return FIFO empty only if a word has not returned, and then pops
+nothing and shows no word, so no pointer can pass the other. Such a late
+word would then be taken one slot late, and every later word with it, until
+the next reset of either domain; the take does not realign.
+
+Release to the writer. The pointer that the writer sees moves one word per
+pixel clock toward the lowest, counted from itself, of the read pointer, the
+oldest request still in the issue pipeline and a pending line marker, and
+crosses as an 11-bit Gray pointer as in release 1.3. Words that the reader
+skips (the read pointer follows the write pointer while unlocked, and a
+lock loss moves it) are released as well. The marker's term keeps the words
+from the marker on, at which the next read starts, from being released while
+the unlocked read pointer runs past them, so no word is released before its
+data has been taken. The writer therefore sees space up to D pixel clocks later than in
+release 1.3, so the ports can differ from release 1.3 only while the buffer
+is within about D words of full.
+
+15.3 Crossings and resets
+-------------------------
+
+Both FIFOs' Gray pointers cross through two-flop mhb_sync synchronizers,
+and their entries are read across the domains behind the pointer that shows
+them, bounded by the crossing bound of section 8 (constraints/mhb_core_sp.sdc).
+The read pointer and markers cross as in section 7.
+
+Two more reset synchronizers, u_lb_link_reset_sync and u_lb_pix_reset_sync,
+take link_rst_n AND pix_rst_n, so that a reset of either domain is asserted
+at once on both sides of both FIFOs, the holding register and the issue
+pipeline, and released through each domain's synchronizer. The table gives
+what each reset alone does to the words in flight.
+
+==========  ==================================================================
+Reset       Words in flight
+==========  ==================================================================
+link_rst_n  The issue pipeline's valid bits clear at once, so the words
+            issued in the last D - 1 clocks and those issued before the pixel
+            side sees the stop (up to D + 3 words) are lost, and their slots
+            show FILL_COLOR. Frame lock is then lost as in the interface
+            specification, section 4.6.
+pix_rst_n   Both FIFOs, the holding register and the pending write are
+            emptied, and words that the writer hands over before it stops
+            are not written. They belong to lines that the reader never
+            reads, because it takes no marker and no word until the link
+            side runs again after a new frame start. The character delay
+            is cleared with the encoders, so the last ten clocks of
+            characters before the reset are not sent.
+==========  ==================================================================
+
+The pixel side issues no request while either side is in reset, because the
+link state that a request needs stays stopped until both are out of reset.
+
+15.4 Floorplan
+--------------
+
+At width to height 1:1.25, a die of 2,600,000 um2 is at most 1,442.2 um
+wide. The core is 2,962 sites by 471 rows, 1,421.76 by 1,780.38 um, and
+with the margins of the full-size block the die is 1,441.92 by 1,803.06 um,
+or 2,599,868 um2 at 1:1.250. The cells as placed with the spare modules take
+1.098 mm2 and the macros 0.601 mm2, so utilization by the definition of
+section 9 is 67.1% (floorplan check on layout L14's placed design), above
+the 64% of the first estimate, which would need a core of about 2.67 mm2.
+
+The four macros stand in one column flush with the core's west edge and
+top. The rows are given below from north to south in core coordinates.
+
+============  ====================  ==================================================
+Region        y (um)                Contents
+============  ====================  ==================================================
+u_lb_mem_0    1,587.60 to 1,778.94  R0, pins facing channel A
+Channel A     1,491.66 to 1,587.60  read fences of slices 0 and 1, write nets of both
+u_lb_mem_1    1,300.32 to 1,491.66  MX, pins facing channel A
+u_lb_mem_2    1,088.64 to 1,279.98  R0, pins facing channel B
+Channel B     1,021.13 to 1,088.64  read fence of slice 2
+u_pkt_mem     801.36 to 1,021.13    R0, pins facing the pixel logic below
+============  ====================  ==================================================
+
+The column spans x = 0 to 784.48 um of the core, and the link logic fills
+the strip of about 527 um east of it and the north part of the region under
+it. The pixel logic fills the south part across the full width, and the
+bypass corridor keeps 100 um on the east edge with its two stages fenced
+into its ends. Channel A carries the pins of two macros, and at 70 um the
+router found 438 nets to enter its mouth over 342 tracks, so it is 100 um
+deep. Outside the read fences the channels' rows have a soft placement
+blockage, which keeps the port engine's write and copy registers at the
+channels' mouths, where they no longer lengthen the link tree. Each macro's
+64 read registers are fenced along its pin edge in three rows of the
+channel next to the keep-out, with the 1.2 ns that the macro's 6.42 ns
+clock-to-output leaves them at the slow corner.
+
+Pins. Every edge holds the pins of the full-size block in the same order,
+checked against release 1.2's abstract. link_clk enters the north edge at
+x = 1,059.84 um of the die, over the link strip, and pix_clk the south edge
+at x = 670.08 um, over the middle of the pixel logic. The west-edge pins
+keep their two groups, the north one under the column.
+
+Other settings. The spare modules go in after detailed placement as in
+section 14, and hold into the SRAMs is repaired to 0.15 ns of clock
+uncertainty at their clock pins, which took the port engine's write data
+into u_lb_mem_2 from 0.031 to 0.112 ns of hold at sign-off for 98 more hold
+buffers (layouts L12 and L13). One trunk rule miss, a clock trunk reaching a buffer beside a
+rail's via stack, is mended by flow/trunk_pins_sp.tcl, which moves that
+buffer along its row and routes its nets again after the shared trunk edit;
+only the derivative runs it.

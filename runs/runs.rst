@@ -63,6 +63,26 @@ L11       ac146e4  GDS, derivative  2.090 / 2.688 / 1.844  0    0.001   0       
 SO14      324efbd  record on L11    see record                                                      release_1_4.rst
 G1        e58f6f5  tree step        see record                                                      clock_growth.rst
 R7        a7bdb63  release 1.4      2.090 / 2.688 / 1.844  0    0.001   0         0     892,277   release_1_4.rst
+S6        0f30bef  synthesis, SP    -2.45 / -1.39 / -      -    -       -         -     821,577   release_1_5.rst
+SA1       0f30bef  global route     0.472 / - / -          -    -       250       -     -         release_1_5.rst
+SB1       0f30bef  global route     0.389 / - / -          -    -       765       -     -         release_1_5.rst
+S7        0f30bef  synthesis, SP    met                    -    -       -         -     818,810   release_1_5.rst
+SA4       0f30bef  global route     0.665 / 2.278 / 1.732  -    -       177       -     -         release_1_5.rst
+SB3       0f30bef  global route     0.891 / 2.446 / 1.569  -    -       813       -     -         release_1_5.rst
+SA2       0f30bef  GDS, derivative  0.666 / 2.686 / 1.818  -    -       0         0     -         release_1_5.rst
+SB2       0f30bef  tree step        0.704 / 2.456 / 1.876  -    -       0         -     -         release_1_5.rst
+SA3       0f30bef  tree step        0.595 / 2.182 / 1.743  -    -       0         -     -         release_1_5.rst
+L12a      0f30bef  GDS, derivative  0.733 / - / -          0    0.062   0         0     -         release_1_5.rst
+S8        2a2ace5  synthesis, SP    met                    -    -       -         -     819,693   release_1_5.rst
+L12       2a2ace5  GDS, derivative  0.737 / 2.884 / 2.105  0    0.118   0         0     -         release_1_5.rst
+L13       ac6d0db  GDS, derivative  0.744 / 2.908 / 2.105  0    0.102   0         0     1,159,700 release_1_5.rst
+SO15      ac6d0db  sign-off on L13  see record                                                      release_1_5.rst
+L14       2747d57  GDS, derivative  0.805 / 2.472 / 2.009  0    0.044   0         0     1,153,761 release_1_5.rst
+SO16      2747d57  sign-off on L14  see record                                                      release_1_5.rst
+SO17      2747d57  record on L14    see record                                                      release_1_5.rst
+D5        08cc738  density on L11   see record                                                      drc_density_l11.txt
+D6        2747d57  density on L14   see record                                                      drc_density_l14.txt
+R8        d0cbd38  release 1.5      see record                                                      release_1_5.rst
 ========  =======  ===============  =====================  ===  ======  ========  ====  ========  =========================
 
 S1 and S2 ran on the link layer while it was still being written (the working
@@ -124,5 +144,17 @@ clock trees. R7 is the release run of release 1.4: make signoff from
 a clean checkout of a7bdb63, with the derivative's sign-off run as its
 release run, rebuilding L9, L10 and L11 byte for byte. The README quotes
 R7 for L11.
+S6 to R8 are the single-port derivative of release 1.5 (runs/release_1_5.rst).
+S6 to S8 are its syntheses; S6 read the first RTL with the full-size flow
+constraints, whose missing bounds on the FIFO crossings gave the slacks
+shown. SA1 to SA5 are the north-west column, SB1 to SB3 the column in the
+west edge's middle, in the working tree of the commits shown, in build
+folders of their own; their slacks are the placed ones. L12a, L12 and L13
+are routed from SA3's and SA5's settings, L13 with the SRAM hold setting;
+SO15 was L13's whole sign-off run, which missed the power goal. L14 is laid
+out from the RTL with the lower power, SO16 and SO17 are its whole runs
+(SO17 with --record), D5 and D6 the density and extra-rule runs on L11 and
+L14, and R8 the release run of release 1.5. The README quotes SO16 and SO17
+for L14.
 Synthesis areas are the netlist's logic cells; layout areas are the
 placed standard cells after the tree and repair, fill aside.
