@@ -423,8 +423,26 @@ make up for it. No fill was added for them in this release.
 
 R8 cloned commit d0cbd38 into an empty folder with an empty home and ran
 `make signoff THREADS=4 COMPACT_SIGNOFF_FLAGS=--release
-SP_SIGNOFF_FLAGS=--release`. Its results are given in section 10 of this
-record once the run has ended.
+SP_SIGNOFF_FLAGS=--release` in 53 min 45 s (runs/signoff_release_1_5.txt).
+It rebuilt the four routed DEFs byte for byte and signed off three levels.
+
+==========  ================================  ====================================
+Layout      Routed DEF MD5                    Sign-off
+==========  ================================  ====================================
+L9          5f6900172af905082df4fa7d008c8bb8  SIGNOFF PASS, 32 checks
+L10         0421bb573b4047ffe8279b041cdc4c27  SIGNOFF PASS, 33 checks
+L11         2d6ef12064410db934b9f9757fc59cf6  SIGNOFF PASS, 32 checks (release)
+L14         fd7c9209862ae3f8ea43c0ac590e295b  SIGNOFF FAIL, 31 checks passed,
+                                              mutants 28 of 30 (release)
+==========  ================================  ====================================
+
+Every own check of the four levels passed in R8 (floorplan, rules, clock
+trees, spares, scan shift, four-state reset of RTL and netlist, abstract),
+and the model checks of L9, L10 and L11. make signoff stops a level at a
+failing sign-off run, so L14's model check ran afterwards in R8's clone
+(make sp-model-check): five modes and corners within 10 ps or 1%. L14's
+figures equal SO17's. CI (bash .ci/run on a clean clone of 89f179b with an
+empty home) passed in 35 min 19 s beside R8.
 
 11 Open and not run
 ===================
