@@ -345,12 +345,16 @@ signoff: layout
 	cat $(BUILD)/signoff/signoff-base.log $(BUILD)/signoff/signoff-compact.log $(BUILD)/signoff/signoff-sp.log; \
 	exit $$status
 
+# BASE_SIGNOFF_FLAGS and ECO_SIGNOFF_FLAGS pass flags such as --record or
+# --release to the sign-off runs of L9's and L10's levels.
+BASE_SIGNOFF_FLAGS ?=
+
 signoff-base: layout
 	$(MAKE) views
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v
 	$(MAKE) xcheck xcheck-netlist XCHECK_NETLIST=$(FINAL_DIR)/$(TOP).v
 	$(MAKE) rules-check clock-check abstract-check spare-check
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(BASE_SIGNOFF_FLAGS)
 	$(MAKE) model-check
 
 # The kit's density rules and extra DRC rules on the final GDS, from a copy

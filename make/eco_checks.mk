@@ -117,13 +117,15 @@ fault-eco-spare-removed:
 # The layout, its views, the own checks on it, every sign-off check, and
 # then the timing models against that run and the mask record. Its outputs
 # stay apart from release 1.2's.
+ECO_SIGNOFF_FLAGS ?=
+
 signoff-eco: layout
 	$(MAKE) eco-layout
 	$(MAKE) eco-views
 	$(MAKE) eco-scan-shift
 	$(MAKE) eco-xcheck
 	$(MAKE) eco-rules-check eco-clock-check eco-abstract-check eco-spare-check
-	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_RUN) -j $(THREADS)
+	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_RUN) -j $(THREADS) $(ECO_SIGNOFF_FLAGS)
 	$(MAKE) eco-model-check
 	$(MAKE) eco-xor
 
