@@ -342,8 +342,10 @@ same clock. The protocol is as follows:
   edge of the toggle announces a word.
 - The word is then held until the next change, which comes at least 64 pixel
   clocks later (at least 862 ns at 74.25 MHz).
-- While the output is locked to the input, the toggle changes once at the
-  start of every output line, and blanking lines repeat the held word.
+- While the output is locked to the input, the toggle changes at the start
+  of every output line, and blanking lines after the first repeat the held
+  word. Where lines are shorter than 64 pixel clocks, a line's toggle waits
+  until 64 clocks after the previous change.
 - While unlocked, the word is held and the toggle does not change.
 - When a configuration is applied, its PLL_NOMINAL word is sent with a toggle,
   and the block waits SETTLE x 256 pixel clocks before acquiring the input
@@ -366,9 +368,9 @@ The 120-bit bypass bus with its valid bit enters the north edge and leaves
 the south edge, and crosses the block through exactly two register stages on
 byp_clk. A word on byp_in_data with byp_in_valid set leaves on byp_out_data
 with byp_out_valid set two byp_clk edges later. While byp_out_valid is 0,
-byp_out_data holds the last word sent. Only the 120 data bits of each stage
-are clock-gated by their valid bit, and the two valid flops are clocked every
-cycle.
+byp_out_data holds the last word sent, or the word whose valid bit byp_rst_n
+cleared. Only the 120 data bits of each stage are clock-gated by their valid
+bit, and the two valid flops are clocked every cycle.
 
 Both stages sit in a corridor 100 um wide along the east edge over the full
 height, which no SRAM enters. Stage 1 (121 registers) is fenced into the
@@ -420,11 +422,12 @@ delays, so glitch power is left out.
 
 Each domain has an active-low reset pin on the west edge. Assertion is
 asynchronous and needs no clock. Release is synchronized by a two-flop
-synchronizer in the domain, so the reset ends on the second clock edge of
-that domain after the pin rises, and the domain's clock must run for it to
-end. With test_mode at 1 the synchronizers pass the pins straight through.
-Each reset may be applied alone at any time. The ports behave during reset as
-the table below gives.
+synchronizer in the domain, so the reset ends on the second clock edge of that
+domain after the pin rises, and the domain's clock must run for it to end.
+With test_mode at 1 the synchronizers pass the pins straight through, and a
+reset takes its full effect when its pin stays low for at least two periods of
+the slowest clock. Each reset may be applied alone at any time. The ports
+behave during reset as the table below gives.
 
 ==========  ==============================================  ==============================================
 Reset       Outputs while in reset                          Inputs and other domains
@@ -438,7 +441,7 @@ link_rst_n  none of its own                                 lane0_word, lane1_wo
 pix_rst_n   every TMDS character is 354h, the control       the link side drops data-island packets until
             character of {C1, C0} = 00, until a             the pixel side runs again, and video until then
             configuration is applied. pll_freq_word is      and a new frame start. Packets waiting in the
-            7,425,000 and pll_freq_toggle is 0              staging FIFO are dropped
+            7,425,000 and pll_freq_toggle is 0              staging FIFO and the packet buffer are dropped
 byp_rst_n   byp_out_valid is 0 at the latest two byp_clk    byp_in_data and byp_in_valid are not taken.
             edges after the pin falls, and byp_out_data     The other domains are not affected
             holds its last word

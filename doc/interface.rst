@@ -81,10 +81,11 @@ SKP       K23.7      F7    filler inside a packet's payload
 The receiver searches every word for the ten-bit code group of COM (either
 disparity) at each of the ten bit offsets, looking across the boundary into the
 previous word. A lane becomes aligned when COM has been found at the same
-offset twice without a COM at another offset in between. It stays aligned
-until COM is found at another offset, which becomes the new candidate, or
-until four consecutive words each hold at least one character error. While a
-lane is not aligned, nothing it carries is used.
+offset twice without a COM at another offset in between. Two COMs at the
+same offset in one word count as two finds. A lane stays aligned until COM is
+found at another offset, which becomes the new candidate, or until four
+consecutive words each hold at least one character error. While a lane is not
+aligned, nothing it carries is used.
 
 A character error is a code group that is not in the code table, a K code not
 listed above, or a code group of the wrong running disparity. After a
@@ -108,17 +109,19 @@ at the implemented depth of 24. With a larger skew, up to 256 - 5 x (DESKEW_DEPT
 - 2) characters, the lanes are never locked. Beyond that a marker can pair
 with the next pair's marker of the other lane, which no receiver can tell
 apart.
-Lock is gained at the first AM pair whose two markers lie within that skew
-while both lanes are aligned. It is lost at once when either lane loses
-alignment. The markers that leave the deskew unit are counted in stream order:
-an AM on both lanes in the same output slot is a matched pair, and an AM on one
-lane without an AM in the same slot of the other is an unmatched marker. Lock
-is lost at the second unmatched marker with no matched pair between the two,
-in the link clock that carries it, so two unmatched markers in one link clock
-lose lock in that clock. A matched pair clears the count, and the count is
-empty at every gain of lock and after a link reset. Once lost, lock is sought
-again from the next AM pair. Release 1.2 lost lock at the first unmatched
-marker.
+Lock is gained at the first AM pair whose two markers lie within that skew and
+whose later marker arrives while both lanes are aligned. A pair that arrives
+within three lane words after a lane became aligned may be passed over, and
+lock is then gained at the next pair. Lock is lost at once when either lane
+loses alignment. The markers that leave the deskew unit are counted in stream
+order: an AM on both lanes in the same output slot is a matched pair, and an
+AM on one lane without an AM in the same slot of the other is an unmatched
+marker. Lock is lost at the second unmatched marker with no matched pair
+between the two, in the link clock that carries it, so two unmatched markers
+in one link clock lose lock in that clock. A matched pair clears the count,
+and the count is empty at every gain of lock and after a link reset. Once
+lost, lock is sought again from the next AM pair. Release 1.2 lost lock at the
+first unmatched marker.
 
 A lone unmatched marker leaves the deskew unit as received: the AM on one
 lane, and in the same slot of the other lane the character that arrived in
@@ -283,11 +286,14 @@ is written.
 3.4 Register writes that meet
 -----------------------------
 
-The registers take one write per link clock. When a command write and a burst
-write are ready in the same clock, the command write is applied first and the
-burst write one clock later, and the rest of the burst follows. On one
-register, the burst's value is therefore the one that remains. Writes to
-addresses that hold no register are ignored.
+The registers take one write per link clock. A command write is ready in the
+clock after its data byte arrives, and a burst's first write two clocks after
+its CHECK arrives, so a command whose data byte arrives k clocks after CHECK
+meets the burst's write k - 1 (the first write being write 0). When a command
+write and a burst write are ready in the same clock, the command write is
+applied first and the burst write one clock later, and the rest of the burst
+follows. On one register, the burst's value is therefore the one that
+remains. Writes to addresses that hold no register are ignored.
 
 3.5 Register map
 ----------------
@@ -298,9 +304,9 @@ a field's width are ignored. The reset values describe 3840 x 2160 at 30 Hz.
 Horizontal values are in pixels and must be even; vertical values are in
 lines.
 
-=======  ==============  =====  ===========  ============================================
+=======  ==============  =====  ===========  ==============================================
 Address  Name            Bits   Reset        Function
-=======  ==============  =====  ===========  ============================================
+=======  ==============  =====  ===========  ==============================================
 00h      COMMIT          -      -            any write commits the configuration
 01h      CONTROL         3      07h          bit 0 data islands on, bit 1 HSYNC active
                                              high, bit 2 VSYNC active high
@@ -317,10 +323,10 @@ Address  Name            Bits   Reset        Function
 18h      SET_POINT       10     400          fill set point, words
 1Ah      LOOP_GAIN       8      64h          bits 3:0 KP_SHIFT, bits 7:4 KI_SHIFT
 1Bh      SETTLE          16     64           PLL settle time, units of 256 pixel clocks
-1Dh      ACQ_LAG         13     1024         acquisition lag, characters, even
+1Dh      ACQ_LAG         13     1024         acquisition lag, characters, even, at least 10
 1Fh      ISLAND_POS      13     16           island start after active video, characters
 21h      ISLAND_MAX      2      2            packets per island, 0 to 3
-=======  ==============  =====  ===========  ============================================
+=======  ==============  =====  ===========  ==============================================
 
 Registers take effect in the pixel domain only through a commit (section
 4.3).
@@ -348,11 +354,11 @@ line or frame markers.
 
 The line buffer holds 1,024 words of four pixels. The writer writes one word
 per link clock at most, at consecutive addresses, and marks the first word of
-every line and of every frame with a marker that holds its address. The reader
-starts every active output line at the address of the most recent line
-marker, and reads only words below the synchronized write pointer. The read
-pointer that goes back to the writer is the address of the next word to be
-read.
+every line and of every frame with a marker that holds its address. A line
+that ends before its first whole word has no marker. The reader starts every
+active output line at the address of the most recent line marker, and reads
+only words below the synchronized write pointer. The read pointer that goes
+back to the writer is the address of the next word to be read.
 
 ========================  ======================================================
 Case                      Outcome
@@ -389,8 +395,11 @@ side sends its transfer register again, if a commit has been made since the
 last link reset. If a transfer was open when the pixel domain was reset, the
 pixel side takes it on leaving reset and then takes the resent copy as well,
 so the same configuration is applied twice and the output resynchronizes
-twice. Until a configuration is applied, the TMDS outputs send the control
-character of {C1, C0} = 00 on all channels.
+twice. A commit waiting behind that transfer follows after both. Whether a
+commit that lands before the resend starts is resent in place of the older
+copy or sent after it is free. Either way, the newest commit is applied last.
+Until a configuration is applied, the TMDS outputs send the control character
+of {C1, C0} = 00 on all channels.
 
 The handshake relies on the pixel clock never being faster than 74.25 MHz.
 
@@ -401,11 +410,16 @@ Applying a configuration drops frame lock. The frequency loop then sends the
 configuration's PLL_NOMINAL word with a toggle and waits SETTLE x 256 pixel
 clocks. The timing generator meanwhile sends the configured timing, starting
 on the last line of a frame's vertical blanking so that the first active line
-has its preamble and guard band, with FILL_COLOR in the active area. After the wait, and
-once the link side is running, the first frame marker that arrives
-restarts the output timing: the output's first active line of the frame
-begins ACQ_LAG characters later. The output frame is then locked to the input
-frame, and the TV sees one resynchronization.
+has its preamble and guard band, with FILL_COLOR in the active area. Taken at
+the end of a frame, the configured timing starts with its own last blanking
+line right after the old frame's last line. After the wait, and once the link
+side is running, the first frame marker that arrives restarts the output
+timing: the output's first active line of the frame begins ACQ_LAG characters
+later, which must leave room for its video preamble and guard band (section
+5.1). Where ACQ_LAG exceeds a line, the part beyond one line lengthens the
+last blanking line, at its sync levels and with no toggle at its start. The
+output frame is then locked to the input frame, and the TV sees one
+resynchronization.
 
 Lock is lost when the link side stops (a link reset, or lane or deskew lock
 lost), when a configuration is applied, and at a pixel reset. While unlocked
@@ -415,20 +429,28 @@ the output keeps its timing and sends FILL_COLOR in the active area.
 ------------------
 
 The frequency word requests the pixel frequency in units of 10 Hz. At the
-start of each active output line, while locked, the fill (words of the current
-input line written so far) is compared with SET_POINT, and the word becomes
+start of each active output line, while locked, the fill (the synchronized
+write pointer less the address of the newest line marker that has arrived) is
+compared with SET_POINT, and the word becomes
 
     PLL_NOMINAL + (error << KP_SHIFT) + (integral >> KI_SHIFT)
 
 where error = fill - SET_POINT and the integral is the sum of the errors since
-the configuration was applied. The word is sent with a toggle once on every
-output line, at the line's start: with the newest computed value if a fill
-sample was taken since the previous toggle, and unchanged otherwise, so
-blanking lines repeat the held word. While unlocked, the word and the
-integral are held and nothing is sent. Two toggles are always at least 64
-pixel clocks apart. After a pixel reset, the announcement of the default word
-goes first, and the word of a configuration applied meanwhile follows 64
-pixel clocks later.
+the configuration was applied, this line's error included. The shift >> is
+arithmetic and rounds toward minus infinity, and a word below 0 or above
+FFFFFFh is sent as 0 or FFFFFFh. A line for which no new line marker has
+arrived takes no sample.
+
+While locked, the word is sent with a toggle at the start of every output
+line. The toggle at a line's start carries the word of the previous active
+line's sample, or the held word if that line took none, so blanking lines
+after the first repeat the held word. Two toggles are always at least 64 pixel
+clocks apart. Where lines are shorter than 64 pixel clocks, a line's toggle
+waits until 64 clocks after the previous one, so not every line has its own. A
+toggle that the 64-clock rule delays carries the newest word computed by then.
+While unlocked, the word and the integral are held and nothing is sent. After
+a pixel reset, the announcement of the default word goes first, and the word
+of a configuration applied meanwhile follows 64 pixel clocks later.
 
 4.6 Resets
 ----------
@@ -441,19 +463,20 @@ given below.
 ==========  ==============================================================
 Reset       Effect
 ==========  ==============================================================
-link_rst_n  Lane alignment, deskew, packets, eCBUS state and registers are
-            cleared. The link side stops (section 4.1), so the pixel side
-            loses frame lock, keeps its timing and configuration, sends
-            FILL_COLOR in the active area and holds the frequency word. The
-            transfer register keeps its contents. The bypass is not affected.
+link_rst_n  Lane alignment, deskew, the packets in the staging FIFO and the
+            packet buffer, eCBUS state and registers are cleared. The link
+            side stops (section 4.1), so the pixel side loses frame lock,
+            keeps its timing and configuration, sends FILL_COLOR in the
+            active area and holds the frequency word. The transfer register
+            keeps its contents. The bypass is not affected.
 pix_rst_n   The pixel configuration is cleared and the TMDS outputs send
             control characters until it is sent again (section 4.3). The
             frequency word returns to 7,425,000 with the toggle at 0, and 64
             pixel clocks after the reset ends the toggle changes once to
             announce it. The link side drops data-island packets until the
             pixel side runs again, and video until then and a new frame
-            start. Packets waiting in the staging FIFO are dropped. The
-            bypass is not affected.
+            start. Packets waiting in the staging FIFO and the packet buffer
+            are dropped. The bypass is not affected.
 byp_rst_n   Both bypass valid bits clear, so byp_out_valid is 0 two byp_clk
             edges after the reset is asserted at the latest. The other
             domains are not affected.
@@ -471,11 +494,11 @@ is taken.
 
 Each output line starts with H_ACTIVE active pixels, followed by the front
 porch, the sync pulse and the back porch. Each frame starts with V_ACTIVE
-active lines, followed by the vertical front porch, sync and back porch. The
-block emits four characters per pixel clock on each channel, so a line whose
-length is not a multiple of four starts at character 2 of a clock; such lines
-alternate between phase 0 and phase 2. Horizontal values are even, so no other
-phase occurs.
+active lines, followed by the vertical front porch, sync and back porch. VSYNC
+changes with the first character of a line. The block emits four characters
+per pixel clock on each channel, so a line whose length is not a multiple of
+four starts at character 2 of a clock; such lines alternate between phase 0
+and phase 2. Horizontal values are even, so no other phase occurs.
 
 The control periods, preambles, guard bands and data islands follow the HDMI
 1.4 specification, section 5.2. Every video period is preceded by an eight
@@ -497,14 +520,18 @@ preamble starts ISLAND_POS characters after the end of the active video. The
 island holds the stored packets, in order, up to ISLAND_MAX of them (none if
 the packet buffer is empty or ISLAND_MAX is 0). Each packet takes 32
 characters, with a two character guard band before and after the island, as
-the HDMI 1.4 specification, section 5.2.3, describes. The island, its
-preamble and guard bands must fit in the horizontal blanking before the video
-preamble. Channel 0 carries HSYNC and VSYNC in TERC4 bits 0 and 1 throughout.
+the HDMI 1.4 specification, section 5.2.3, describes. The island, its preamble
+and guard bands must fit in the horizontal blanking before the video preamble.
+Channel 0 carries HSYNC and VSYNC in TERC4 bits 0 and 1 throughout. An island
+under way when a configuration is applied or a frame marker restarts the
+output timing (section 4.4) is cut, its unfinished packet is sent whole later,
+and the first island after such a restart may hold fewer packets than are
+stored.
 
 The packet buffer holds 64 packets and its staging FIFO four more, so 68
 packets can wait. A data-island packet that arrives while both are full is
-dropped. An empty buffer gives an
-island-free line.
+dropped. Packets that arrive while CONTROL bit 0 is clear are stored and sent
+once it is set. An empty buffer gives an island-free line.
 
 5.4 PLL word
 ------------
@@ -519,7 +546,7 @@ later and normally once per line.
 A word on byp_in_data with byp_in_valid set leaves on byp_out_data with
 byp_out_valid set exactly two byp_clk edges later. byp_out_valid is 1 for one
 clock for each input word. While byp_out_valid is 0, byp_out_data holds the
-last word sent.
+last word sent, or the word whose valid bit byp_rst_n cleared.
 
 7 Single-port derivative
 ========================
