@@ -741,7 +741,7 @@ every register within 200 um of a module of its own clock. None is used.
 A fix in metal on L11 would be made on them as release 1.3's was on L9's.
 
 14 Single-port derivative (release 1.5)
-======================================
+=======================================
 
 Release 1.5 adds layout L14, the single-port derivative mhb_core_sp:
 release 1.3's function with the line buffer in three single-port SRAMs on

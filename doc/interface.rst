@@ -436,7 +436,8 @@ compared with SET_POINT, and the word becomes
     PLL_NOMINAL + (error << KP_SHIFT) + (integral >> KI_SHIFT)
 
 where error = fill - SET_POINT and the integral is the sum of the errors since
-the configuration was applied, this line's error included. The shift >> is
+the configuration was applied, this line's error included, held within
+-8,388,608 and 8,388,607 (24 bits, two's complement). The shift >> is
 arithmetic and rounds toward minus infinity, and a word below 0 or above
 FFFFFFh is sent as 0 or FFFFFFh. A line for which no new line marker has
 arrived takes no sample.

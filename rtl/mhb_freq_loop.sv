@@ -182,9 +182,9 @@ module mhb_freq_loop (
   // ==========================================================================
   // Requests and toggle spacing
   // ==========================================================================
-  // One toggle per output line while running, at the line's start: with the
-  // newest computed word if a fill sample gave one since the last toggle,
-  // and with the held word otherwise. The reset announcement goes first and
+  // A toggle at each output line's start while running, at least 64 clocks
+  // after the last one: with the newest computed word if a fill sample gave
+  // one since the last toggle, and with the held word otherwise. The reset announcement goes first and
   // a load next, whether locked or not. The reset counts as a toggle for the
   // 64-clock spacing.
 
