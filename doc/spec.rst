@@ -194,8 +194,8 @@ From       To         Signal                                        Scheme
 =========  =========  ============================================  ===================================
 link       pix        line-buffer and packet write pointers         Gray, three stages
 pix        link       line-buffer and packet read pointers          Gray, two stages
-link       pix        line and frame markers                        toggle, three stages; held address
-                                                                    qualified by it
+link       pix        line and frame markers                        toggle, three stages; held 11-bit
+                                                                    address qualified by it
 link       pix        link running state                            two stages
 pix        link       echo of the link running state                two stages, reset value 1
 pix        link       pixel domain out of reset                     two stages
@@ -205,6 +205,11 @@ pix        link       configuration acknowledge                     two stages
 pins       each       link_rst_n, pix_rst_n, byp_rst_n              reset synchronizer, bypassed in
                                                                     test_mode
 =========  =========  ============================================  ===================================
+
+A marker holds the whole 11-bit write pointer of its line's first word,
+which the writer keeps until the next line starts. The reader takes it
+unchanged when the toggle arrives, however far it then leads the
+synchronized write pointer, so the marker is right at any pixel clock.
 
 The link running state needs the echo because a short link reset can fall
 wholly between two edges of a slow pixel clock. After a link reset, or when

@@ -173,7 +173,7 @@ module mhb_core (
   logic [95:0] lb_write_data;
   logic [10:0] lb_wptr_gray;
   logic [10:0] lb_rptr_gray;
-  logic [9:0]  marker_pointer;
+  logic [10:0] marker_pointer;
   logic        line_toggle;
   logic        frame_toggle;
   logic        link_run;

@@ -9,7 +9,7 @@ module mhb_lb_rd (
 
   // link side, unsynchronized
   input  logic [10:0] wptr_gray,
-  input  logic [9:0]  marker_pointer,
+  input  logic [10:0] marker_pointer,
   input  logic        line_toggle,
   input  logic        frame_toggle,
   input  logic        link_run,
@@ -105,8 +105,6 @@ module mhb_lb_rd (
   logic        line_toggle_seen;
   logic        frame_toggle_seen;
   logic        marker_event;
-  logic [10:0] wptr_margin;
-  logic [10:0] marker_address;
   logic [10:0] marker;
   logic        marker_pending;
 
@@ -118,11 +116,6 @@ module mhb_lb_rd (
       wptr_decoded[i] = ^(wptr_gray_sync >> i);
     end
   end
-
-  // The marker holds ten address bits. Its wrap bit is taken from the write
-  // pointer, allowing the marker to be up to 16 words ahead of it.
-  assign wptr_margin    = wptr + 11'd16;
-  assign marker_address = {wptr_margin[10] ^ (marker_pointer > wptr_margin[9:0]), marker_pointer};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -167,7 +160,7 @@ module mhb_lb_rd (
       marker <= '0;
     end else begin
       if (marker_event) begin
-        marker <= marker_address;
+        marker <= marker_pointer;
       end
     end
   end

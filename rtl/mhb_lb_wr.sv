@@ -16,7 +16,7 @@ module mhb_lb_wr (
   output logic [95:0] write_data,
   output logic [10:0] wptr_gray,
   input  logic [10:0] rptr_gray,
-  output logic [9:0]  marker_pointer,
+  output logic [10:0] marker_pointer,
   output logic        line_toggle,
   output logic        frame_toggle,
   output logic        link_run,
@@ -149,7 +149,7 @@ module mhb_lb_wr (
     end else if (word_write) begin
       write_pointer <= write_pointer + 11'd1;
       if (video_word_first) begin
-        marker_pointer <= write_pointer[9:0];
+        marker_pointer <= write_pointer;
         line_toggle    <= !line_toggle;
         frame_toggle   <= frame_toggle ^ video_word_frame;
       end

@@ -17,7 +17,7 @@ module proof_m99 #(
   input logic        rst_n,
   input logic        scan_enable,
   input logic [10:0] wptr_gray,
-  input logic [9:0]  marker_pointer,
+  input logic [10:0] marker_pointer,
   input logic        line_toggle,
   input logic        frame_toggle,
   input logic        link_run,
