@@ -344,6 +344,10 @@ module mhb_timing
   // island_stop marks a clock whose position does not follow from the one
   // before (restart or acquisition): an island in flight is cut there, and
   // its unfinished packet goes out again in a later island.
+  //
+  // No line event comes from the acquisition clock. Its count still belongs
+  // to the free-running timing, but the event would arrive with locked set,
+  // and the reader and the frequency loop would act on that line.
   pair_t pair_a_decoded;
   pair_t pair_b_decoded;
 
@@ -360,8 +364,8 @@ module mhb_timing
     end else begin
       pair_a_decoded <= counting ? pair_a : '0;
       pair_b_decoded <= counting ? pair_b : '0;
-      line_tick      <= counting & ((h_count == 14'd0) | wrap_b);
-      line_start     <= counting & (((h_count == 14'd0) & active_now) | (wrap_b & active_next));
+      line_tick      <= counting & !acquire & ((h_count == 14'd0) | wrap_b);
+      line_start     <= counting & !acquire & (((h_count == 14'd0) & active_now) | (wrap_b & active_next));
       line_phase     <= wrap_b;
       island_start   <= counting & in_a & island_on & ((offset_a == 14'd10) | (offset_a == 14'd8));
       island_stop    <= !counting | acquired;
