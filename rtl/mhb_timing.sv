@@ -131,7 +131,9 @@ module mhb_timing
   // acquisition it can start negative (bit 13 set), which lengthens the last
   // line of the frame by the part of ACQ_LAG beyond one line. An applied
   // configuration starts on the frame's last blanking line, so that the
-  // first active line gets its preamble and guard band.
+  // first active line gets its preamble and guard band. That line begins
+  // right after the old frame's last character, in the first restart clock
+  // or at its slot 2, and counting resumes at its character 8 or 6.
   logic        restart;
   logic        counting;
   logic        acquire;
@@ -145,7 +147,9 @@ module mhb_timing
   logic        before_line;
   logic        line_wrap;
   logic        wrap_b;
-  logic        frame_wrap;
+  logic        frame_end_near;
+  logic        apply_split;
+  logic        applied_split;
   logic [13:0] h_count_b;
 
   assign restart     = !config_valid | config_applied | applied_delayed;
@@ -157,8 +161,13 @@ module mhb_timing
   assign before_line = h_count[13];
   assign line_wrap   = !before_line & (remaining < 14'd5);
   assign wrap_b      = !before_line & (remaining == 14'd2);
-  assign frame_wrap  = line_wrap & (v_next == 13'd0);
   assign h_count_b   = h_count + 14'd2;
+
+  // apply_allowed is set for the clock before the one that holds the
+  // frame's last characters and the next line's first, or for that clock
+  // itself where the frame ends at a clock edge.
+  assign frame_end_near = !before_line & (v_next == 13'd0) & ((remaining == 14'd8) | (remaining == 14'd10));
+  assign apply_split    = config_applied & wrap_b;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -166,7 +175,7 @@ module mhb_timing
       v_count <= '0;
       v_next  <= 13'd1;
     end else if (restart) begin
-      h_count <= '0;
+      h_count <= applied_split ? 14'd6 : 14'd8;
       v_count <= v_last;
       v_next  <= '0;
     end else if (acquire && lag_zero) begin
@@ -189,13 +198,15 @@ module mhb_timing
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       applied_delayed <= 1'b0;
+      applied_split   <= 1'b0;
       acquired        <= 1'b0;
       locked          <= 1'b0;
       apply_allowed   <= 1'b1;
     end else begin
       applied_delayed <= config_applied;
+      applied_split   <= apply_split;
       acquired        <= acquire;
-      apply_allowed   <= !config_valid | (counting & frame_wrap);
+      apply_allowed   <= !config_valid | (counting & !acquire & frame_end_near);
       if (restart || !link_running) begin
         locked <= 1'b0;
       end else if (acquire) begin
@@ -338,6 +349,28 @@ module mhb_timing
                          island_preamble_b, hsync_b ~^ hsync_positive, vsync_b ~^ vsync_positive);
   end
 
+  // restart pairs
+  // The restart clocks carry the first characters of the applied timing's
+  // last blanking line, control characters with HSYNC inactive and VSYNC
+  // active only where V_BACK is 0. Where the old frame ends in mid-clock,
+  // slots 0 and 1 of the first restart clock still hold its guard band.
+  // Until a configuration is applied every pair is 0.
+  pair_t restart_pair_a;
+  pair_t restart_pair_b;
+
+  always_comb begin
+    restart_pair_b = '0;
+    if (config_valid) begin
+      restart_pair_b.hsync = !hsync_positive;
+      restart_pair_b.vsync = ((v_back == 13'd0) & (v_sync != 13'd0)) ~^ vsync_positive;
+    end
+    restart_pair_a = restart_pair_b;
+    if (apply_split) begin
+      restart_pair_a      = '0;
+      restart_pair_a.kind = CHAR_VIDEO_GUARD;
+    end
+  end
+
   // ==========================================================================
   // Decode register and events
   // ==========================================================================
@@ -358,8 +391,8 @@ module mhb_timing
       island_stop    <= 1'b0;
       island_align   <= 1'b0;
     end else begin
-      pair_a_decoded <= counting ? pair_a : '0;
-      pair_b_decoded <= counting ? pair_b : '0;
+      pair_a_decoded <= counting ? pair_a : restart_pair_a;
+      pair_b_decoded <= counting ? pair_b : restart_pair_b;
       line_tick      <= counting & ((h_count == 14'd0) | wrap_b);
       line_start     <= counting & (((h_count == 14'd0) & active_now) | (wrap_b & active_next));
       line_phase     <= wrap_b;
