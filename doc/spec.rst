@@ -75,7 +75,8 @@ Line-buffer write       mhb_lb_wr        link   write address and bank, Gray poi
 eCBUS unit              mhb_ecbus        link   slot lock, command and burst parsers,        1,500
                                                 checksum, write arbitration
 Register file           mhb_regs         link   configuration registers                      1,500
-Configuration transfer  mhb_cfg_sync     both   transfer register, handshake, pixel shadow   700
+Configuration transfer  mhb_cfg_sync     both   transfer register and queued copy,           700
+                                                handshake, pixel shadow
 Line-buffer read        mhb_lb_rd        pix    read address, synchronized pointers, fill,   500
                                                 underflow
 Timing generator        mhb_timing       pix    character-granular counters, phase 0 or 2,   1,400

@@ -35,12 +35,16 @@ module mhb_cfg_sync (
   logic    link_idle;
   logic    start;
   logic    start_copy;
+  logic    queue_copy;
   logic    hold_clk;
+  logic    queued_clk;
   config_t hold;
+  config_t queued;
 
   assign link_idle  = !request && !acknowledge_sync;
   assign resend     = pix_running && !running_last && hold_valid;
   assign start_copy = link_idle && (commit || commit_pending);
+  assign queue_copy = !link_idle && commit;
   assign start      = start_copy || (link_idle && (resend || resend_pending));
 
   always_ff @(posedge link_clk or negedge link_rst_n) begin
@@ -77,6 +81,22 @@ module mhb_cfg_sync (
     end
   end
 
+  // queued copy, no reset
+  // A commit made while a transfer is open copies the registers here at
+  // once, because hold must stay stable until the acknowledge. A later
+  // commit in the same wait replaces the copy, and the copy goes to hold
+  // when the link side is idle again.
+  mhb_clock_gate u_queued_gate (
+    .clk         (link_clk),
+    .enable      (queue_copy),
+    .scan_enable (scan_enable),
+    .gated_clk   (queued_clk)
+  );
+
+  always_ff @(posedge queued_clk) begin
+    queued <= config_in;
+  end
+
   // hold register, no reset
   mhb_clock_gate u_hold_gate (
     .clk         (link_clk),
@@ -86,7 +106,7 @@ module mhb_cfg_sync (
   );
 
   always_ff @(posedge hold_clk) begin
-    hold <= config_in;
+    hold <= commit ? config_in : queued;
   end
 
   // Resets to 1, so that after a link reset the link side stays busy until
