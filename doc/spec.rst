@@ -211,7 +211,25 @@ wholly between two edges of a slow pixel clock. After a link reset, or when
 lane or deskew lock is lost, the link side stays stopped until the echo shows
 that the pixel side has seen the stop. The pointers have one synchronizer
 stage more than the running state, so a pointer change caused by a link reset
-never reaches the pixel side before the stop.
+never reaches the pixel side before the stop. The island builder receives the
+running state through a register of the line-buffer reader, so it takes the
+packet write pointer through one more register as well.
+
+A stop without a reset leaves both packet pointers where they are. The island
+builder holds the last write pointer that it saw while the link side ran, and
+keeps fetching and sending the packets below it during and after the stop.
+After a link reset, and until the link side first runs again, the link side
+holds its packet write pointer 96 slots ahead of the read pointer that it
+receives. No fill of the 64 slots gives that distance, so the island builder
+takes it as a link reset. It sends the packets that an island may already
+have counted (those in its two entries, and the next one when both are full),
+drops the rest, and then takes the write pointer as its fetch and read
+pointer. The link side counts the buffer as full until then, so nothing is
+written into the slots of the packets still being sent. After a pixel reset
+the island builder takes the write pointer in the first clock in which the
+link side runs. These two moves are the only ones in which the packet read
+pointer changes by more than one step. In both, the slot that the link side
+writes next holds no packet still to be sent, whichever value it receives.
 
 8 Timing budgets
 ================

@@ -40,6 +40,7 @@ module mhb_island (
   // ==========================================================================
   logic [6:0] wptr_gray_sync;
   logic [6:0] write_pointer;
+  logic [6:0] pointer_seen;
 
   for (genvar i = 0; i < 7; i++) begin : g_wptr_sync
     mhb_sync #(
@@ -59,11 +60,30 @@ module mhb_island (
     end
   end
 
+  // The running state comes through a register of the line-buffer reader,
+  // so the pointer takes one more register to stay a stage behind it. A
+  // pointer change made by a link reset then always arrives after the stop.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pointer_seen <= '0;
+    end else begin
+      pointer_seen <= write_pointer;
+    end
+  end
+
   // ==========================================================================
   // Packet fetch
   // ==========================================================================
   // Two entries hold whole packets; packet n uses entry n mod 2. An entry is
   // claimed when its fetch starts and full when the last word has landed.
+  //
+  // stored_pointer counts the packets known to be in the buffer. It follows
+  // the write pointer only while the link side runs and holds through a
+  // stop, so the stored packets are fetched and sent during and after it.
+  // The pointers are taken from the link side in the first running clock
+  // after reset, and after a link reset, which the link side shows with a
+  // write pointer more than 64 packets ahead. In that case the packets that
+  // an island may already have counted are sent first and the rest dropped.
   //
   // Words are fetched in the order 0, 1, 2, 4, 6, 3, 5, 7: the five words
   // needed by quad 0 come first. A third packet of an island is fetched into
@@ -83,6 +103,12 @@ module mhb_island (
 
   logic [6:0] fetch_pointer;
   logic [6:0] send_pointer;
+  logic [6:0] stored_pointer;
+  logic [6:0] counted_limit;
+  logic       pointers_taken;
+  logic       flushing;
+  logic       reset_seen;
+  logic       take_pointers;
   logic [1:0] entry_claimed;
   logic [1:0] entry_full;
   logic       fetching;
@@ -102,9 +128,15 @@ module mhb_island (
   logic [2:0] landing_word;
   logic       landing_last;
 
-  assign fetch_begin    = !fetching & link_running & (write_pointer != fetch_pointer) & !entry_claimed[fetch_pointer[0]];
+  assign fetch_begin    = !fetching & (stored_pointer != fetch_pointer) & !entry_claimed[fetch_pointer[0]];
   assign issue          = fetch_begin | fetching;
   assign issue_position = fetching ? fetch_position : 3'd0;
+
+  // packets in the entries, and a third one if both entries are full
+  assign counted_limit  = fetch_pointer + {6'd0, fetching | fetch_begin}
+                        + {6'd0, (&entry_full) & (stored_pointer != fetch_pointer)};
+  assign reset_seen     = link_running & pointers_taken & !flushing & ((pointer_seen - send_pointer) > 7'd64);
+  assign take_pointers  = link_running & (!pointers_taken | (flushing & (send_pointer == stored_pointer)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -112,15 +144,27 @@ module mhb_island (
       fetch_position <= '0;
       fetch_pointer  <= '0;
       send_pointer   <= '0;
+      stored_pointer <= '0;
+      pointers_taken <= 1'b0;
+      flushing       <= 1'b0;
       entry_claimed  <= '0;
       entry_full     <= '0;
-    end else if (!link_running) begin
+    end else if (take_pointers) begin
       fetching       <= 1'b0;
-      fetch_pointer  <= write_pointer;
-      send_pointer   <= write_pointer;
+      fetch_pointer  <= pointer_seen;
+      send_pointer   <= pointer_seen;
+      stored_pointer <= pointer_seen;
+      pointers_taken <= 1'b1;
+      flushing       <= 1'b0;
       entry_claimed  <= '0;
       entry_full     <= '0;
     end else begin
+      if (reset_seen) begin
+        stored_pointer <= counted_limit;
+        flushing       <= 1'b1;
+      end else if (link_running && !flushing) begin
+        stored_pointer <= pointer_seen;
+      end
       if (issue) begin
         fetching       <= issue_position != 3'd7;
         fetch_position <= issue_position + 3'd1;
@@ -481,7 +525,7 @@ module mhb_island (
 
   always_comb begin
     full_count = {1'b0, entry_full[0]} + {1'b0, entry_full[1]};
-    if (&entry_full && write_pointer != fetch_pointer) begin
+    if (&entry_full && stored_pointer != fetch_pointer) begin
       full_count = 2'd3;
     end
     ready_count = (full_count < island_max) ? full_count : island_max;

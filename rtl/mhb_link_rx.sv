@@ -867,6 +867,8 @@ module mhb_link_rx (
   logic [6:0]  read_gray_sync;
   logic [6:0]  read_binary;
   logic [6:0]  read_pointer;
+  logic [6:0]  fill;
+  logic        rebase;
   logic        sram_space;
   logic        issue;
   logic        pop;
@@ -914,7 +916,8 @@ module mhb_link_rx (
   end
 
   // drain_slot counts the packets sent to the SRAM, the one being written included
-  assign sram_space = (drain_slot - read_pointer) != 7'd64;
+  assign fill       = drain_slot - read_pointer;
+  assign sram_space = !fill[6];
   assign issue      = accept && (stage_count != '0) && ((word_index != '0) || sram_space);
   assign pop        = issue && (word_index == 3'd7);
 
@@ -938,6 +941,19 @@ module mhb_link_rx (
     end
   end
 
+  // A link reset empties the buffer. Until the link side first runs,
+  // drain_slot is held 96 packets ahead of the read pointer, a distance that
+  // no fill of the 64 slots gives. The pixel side takes it as the sign to
+  // drop its stored packets, and the buffer counts as full until the pixel
+  // side has moved its read pointer there.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rebase <= 1'b1;
+    end else if (accept) begin
+      rebase <= 1'b0;
+    end
+  end
+
   // The Gray pointer follows drain_slot a clock later, at the edge at which
   // the SRAM captures the packet's last word.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -946,7 +962,7 @@ module mhb_link_rx (
       pkt_wptr_gray    <= '0;
       pkt_write_enable <= 1'b0;
     end else begin
-      drain_slot       <= drain_slot + {6'b000000, pop};
+      drain_slot       <= rebase ? read_pointer + 7'd96 : drain_slot + {6'b000000, pop};
       pkt_wptr_gray    <= drain_slot ^ (drain_slot >> 1);
       pkt_write_enable <= issue;
     end
