@@ -198,6 +198,7 @@ pix        link       line-buffer and packet read pointers          Gray, two st
 link       pix        line and frame markers                        toggle, three stages; held 11-bit
                                                                     address qualified by it
 link       pix        link running state                            two stages
+link       pix        packet buffer emptied by a link reset         two stages
 pix        link       echo of the link running state                two stages, reset value 1
 pix        link       pixel domain out of reset                     two stages
 link       pix        configuration request                         two stages (four-phase handshake)
@@ -225,10 +226,12 @@ A stop without a reset leaves both packet pointers where they are. The island
 builder holds the last write pointer that it saw while the link side ran, and
 keeps fetching and sending the packets below it during and after the stop.
 After a link reset, and until the link side first runs again, the link side
-holds its packet write pointer 96 slots ahead of the read pointer that it
-receives. No fill of the 64 slots gives that distance, so the island builder
-takes it as a link reset. It sends the packets that an island may already
-have counted (those in its two entries, and the next one when both are full),
+sets its rebase flag and holds its packet write pointer 96 slots ahead of the
+read pointer that it receives. The island builder takes the synchronized flag
+as a link reset while the link side is stopped. No fill of the 64 slots gives
+the distance of 96, so once the link side runs the pointer shows a reset whose
+flag arrived too late. The island builder sends the packets that an island
+may already have counted (those in its two entries, and the next one when both are full),
 drops the rest, and then takes the write pointer as its fetch and read
 pointer. The link side counts the buffer as full until then, so nothing is
 written into the slots of the packets still being sent. After a pixel reset

@@ -147,6 +147,7 @@ module mhb_core (
   logic [31:0] pkt_write_data;
   logic [6:0]  pkt_wptr_gray;
   logic [6:0]  pkt_rptr_gray;
+  logic        pkt_rebase;
 
   mhb_link_rx u_link_rx (
     .clk               (link_clk),
@@ -165,6 +166,7 @@ module mhb_core (
     .pkt_write_address (pkt_write_address),
     .pkt_write_data    (pkt_write_data),
     .pkt_wptr_gray     (pkt_wptr_gray),
+    .pkt_rebase        (pkt_rebase),
     .pkt_rptr_gray     (pkt_rptr_gray)
   );
 
@@ -446,6 +448,7 @@ module mhb_core (
     .scan_enable   (scan_en),
     .pkt_wptr_gray (pkt_wptr_gray),
     .pkt_rptr_gray (pkt_rptr_gray),
+    .pkt_rebase    (pkt_rebase),
     .link_running  (pix_link_running),
     .island_enable (pix_config.island_enable),
     .island_max    (pix_config.island_max),

@@ -10,6 +10,7 @@ module mhb_island (
   // link side
   input  logic [6:0]  pkt_wptr_gray,
   output logic [6:0]  pkt_rptr_gray,
+  input  logic        pkt_rebase,
   input  logic        link_running,
 
   // configuration
@@ -60,6 +61,16 @@ module mhb_island (
     end
   end
 
+  // link reset flag
+  logic rebase_seen;
+
+  mhb_sync u_rebase_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (pkt_rebase),
+    .data_out (rebase_seen)
+  );
+
   // The running state comes through a register of the line-buffer reader,
   // so the pointer takes one more register to stay a stage behind it. A
   // pointer change made by a link reset then always arrives after the stop.
@@ -81,9 +92,11 @@ module mhb_island (
   // the write pointer only while the link side runs and holds through a
   // stop, so the stored packets are fetched and sent during and after it.
   // The pointers are taken from the link side in the first running clock
-  // after reset, and after a link reset, which the link side shows with a
-  // write pointer more than 64 packets ahead. In that case the packets that
-  // an island may already have counted are sent first and the rest dropped.
+  // after reset, and after a link reset. The link side shows a link reset
+  // by its rebase flag while it is stopped, and by a write pointer more than
+  // 64 packets ahead once it runs, in case the flag reached this side too
+  // late. The packets that an island may already have counted are then sent
+  // and the rest dropped.
   //
   // Words are fetched in the order 0, 1, 2, 4, 6, 3, 5, 7: the five words
   // needed by quad 0 come first. A third packet of an island is fetched into
@@ -135,7 +148,8 @@ module mhb_island (
   // packets in the entries, and a third one if both entries are full
   assign counted_limit  = fetch_pointer + {6'd0, fetching | fetch_begin}
                         + {6'd0, (&entry_full) & (stored_pointer != fetch_pointer)};
-  assign reset_seen     = link_running & pointers_taken & !flushing & ((pointer_seen - send_pointer) > 7'd64);
+  assign reset_seen     = pointers_taken & !flushing
+                        & ((!link_running & rebase_seen) | (link_running & ((pointer_seen - send_pointer) > 7'd64)));
   assign take_pointers  = link_running & (!pointers_taken | (flushing & (send_pointer == stored_pointer)));
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -19,6 +19,7 @@ module mhb_link_rx (
   output logic [8:0]  pkt_write_address,
   output logic [31:0] pkt_write_data,
   output logic [6:0]  pkt_wptr_gray,
+  output logic        pkt_rebase,
   input  logic [6:0]  pkt_rptr_gray
 );
 
@@ -943,9 +944,10 @@ module mhb_link_rx (
 
   // A link reset empties the buffer. Until the link side first runs,
   // drain_slot is held 96 packets ahead of the read pointer, a distance that
-  // no fill of the 64 slots gives. The pixel side takes it as the sign to
-  // drop its stored packets, and the buffer counts as full until the pixel
-  // side has moved its read pointer there.
+  // no fill of the 64 slots gives, and rebase goes to the pixel side as a
+  // level. The pixel side drops its stored packets when it sees either, and
+  // the buffer counts as full until the pixel side has moved its read
+  // pointer there.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rebase <= 1'b1;
@@ -953,6 +955,8 @@ module mhb_link_rx (
       rebase <= 1'b0;
     end
   end
+
+  assign pkt_rebase = rebase;
 
   // The Gray pointer follows drain_slot a clock later, at the edge at which
   // the SRAM captures the packet's last word.
