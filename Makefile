@@ -325,11 +325,11 @@ bench:
 
 # Whole flow to GDS and the hand-off views, the own checks, every sign-off
 # check, and then the timing models against that run, for release 1.2's
-# layout L9, the ECO's layout L10 (make/eco_checks.mk), the compact
-# derivative (make/compact.mk) and the single-port derivative (make/sp.mk).
-# L9 and L10 share only L9's layout, and the derivatives nothing, so the
-# four run side by side once L9 is built, each in a make of its own; the
-# others' output follows L10's. The flow's own stages must run one at a
+# level, release 1.3's level laid out from the patched RTL (make/eco.mk),
+# the compact derivative (make/compact.mk) and the single-port derivative
+# (make/sp.mk). The four share no layout, so they run side by side once
+# release 1.2's layout is built, each in a make of its own; the others'
+# output follows release 1.3's. The flow's own stages must run one at a
 # time, so its make always gets -j1.
 .PHONY: signoff-base
 signoff: layout

@@ -432,7 +432,12 @@ installed kit and only adds restrictions.
 Rule                                        Implementation
 ==========================================  ==================================================
 Clock nets from the root to the last        layer range for clock trunks at global and
-buffer use Metal4 and Metal5 only           detailed routing
+buffer use Metal4 and Metal5 only           detailed routing; after routing, a trunk that
+                                            reaches a pin on a longer jog is routed again,
+                                            and a tree cell whose trunk pin still sits
+                                            beside a rail's via stack moves along its row
+                                            (flow/eco/10_trunk_access.tcl,
+                                            flow/eco/20_trunk_pins.tcl)
 Cells with five or more signal pins, scan   placement padding by master, found by query, at
 flops included, get one empty site on each  every placement and repair step
 side
@@ -823,7 +828,4 @@ Other settings. The spare modules go in after detailed placement as in
 section 14, and hold into the SRAMs is repaired to 0.15 ns of clock
 uncertainty at their clock pins, which took the port engine's write data
 into u_lb_mem_2 from 0.031 to 0.112 ns of hold at sign-off for 98 more hold
-buffers (layouts L12 and L13). One trunk rule miss, a clock trunk reaching a buffer beside a
-rail's via stack, is mended by flow/trunk_pins_sp.tcl, which moves that
-buffer along its row and routes its nets again after the shared trunk edit;
-only the derivative runs it.
+buffers (layouts L12 and L13).

@@ -44,7 +44,6 @@ SP_FINAL        := $(SP_LAYOUT_BUILD)/final
 
 SP_VARS = BUILD=$(SP_LAYOUT_BUILD) DESIGN=$(SP_DESIGN) FLOW_CONFIG=$(SP_FLOW_CONFIG) \
           FLOW_SDC=constraints/$(TOP)_sp_flow.sdc MODE_SDC_EXTRA=constraints/$(TOP)_sp.sdc \
-          ECO_EDITS="$(ECO_EDITS) flow/trunk_pins_sp.tcl" \
           FLOW_CONFIG_FILES="flow/config.mk flow/config_sp.mk flow/floorplan_sp.tcl flow/spare_cells_legal.tcl" \
           SIGNOFF_CONFIG=$(SP_CONFIG) SIGNOFF_RUN=$(SP_RUN) COMMITTED_VIEWS=views/sp \
           ABSTRACT_ORDER=views/$(TOP).lef POWER_RUN=$(SP_RUN) POWER_RECORD=runs/power_breakdown_sp.rst

@@ -1,5 +1,5 @@
 # ============================================================================
-# mhb_core_eco.toml : sign-off configuration of the metal-only ECO
+# mhb_core_eco.toml : sign-off configuration of release 1.3's function
 # ============================================================================
 
 include = "signoff/mhb_core.limits.toml"
@@ -15,8 +15,8 @@ patience = 6
 # ============================================================================
 # Built files
 # ============================================================================
-# The synthesis of the patched RTL, and layout L10, made in metal alone on
-# the routed database of layout L9 with L9's spare cells
+# The synthesis of the patched RTL, and its own layout in release 1.2's
+# outline
 [files]
 synth = "build/eco/synth/mhb_core.v"
 def   = "build/eco/final/mhb_core.def"
@@ -34,43 +34,6 @@ mutants_percent         = 96
 control_mutants_percent = 90
 lines_percent           = 99.08
 branches_percent        = 97.71
-
-# ============================================================================
-# Frozen layout
-# ============================================================================
-# L9's final DEF stands for its routed database, which sign-off's tools
-# can't read. Cells, pins, outline and ports stay as they are, and every
-# wire, via and fill shape on every routing and supply layer too, except on
-# the nets below. Those are the nets that the ECO connects (the new nets,
-# named after the RTL's terms, the functional nets that they tap or drive,
-# the clock leaf, reset and scan enable of the used spare flop, its chain
-# neighbour, and the three modules' tie nets), and twelve untouched nets
-# whose wires ran over an output pin of a used spare, which the router
-# needed to reach. Metal fill is taken out only within 0.42 um of the new
-# shapes, on Metal2 to Metal4, and none is added.
-[frozen]
-start  = "build/final/mhb_core.def"
-keep   = ["base_layers", "pins", "pin_order", "outline", "ports"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
-          "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = [
-  # new nets of the change
-  "u_deskew.strike*", "u_deskew.marker_*",
-  # tapped and driven functional nets
-  "_09969_", "_10037_", "_10128_", "_10129_", "_10170_", "_10216_", "_10264_", "_10313_",
-  "_10314_", "_10358_", "_10401_", "_10402_", "_10443_", "_10485_", "_10486_", "_10487_",
-  # clock, reset, scan enable and scan neighbour of the strike register
-  "clknet_leaf_112_link_clk", "net50531", "net53798", "u_deskew.g_entry[3].stored0[30]",
-  # tie nets of the used modules
-  "spare_link_02_tie*", "spare_link_06_tie*", "spare_link_24_tie*",
-  # untouched nets over a used spare's output pin
-  "_01783_", "clknet_leaf_12__00725_", "net53188", "net54148", "net57429", "net9086",
-  "u_deskew.current0[28]", "u_deskew.current0[32]", "u_deskew.g_entry[16].stored0[31]",
-  "u_deskew.g_entry[17].stored0_idle", "u_deskew.g_entry[23].stored0_idle", "u_deskew.previous0[17]",
-  # fill cleared beside the new wires
-  "fill",
-]
-reason = "release 1.3 wires its deskew lock change onto three spare modules of the link domain in metal alone; only the nets that it connects, and the untouched nets that covered a used spare's output pin, are rewired, and fill is cleared only beside the new wires"
 
 # ============================================================================
 # Memories
@@ -151,7 +114,7 @@ load_ff = 55
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement, so only the layout has the chains; the ECO's spare flop joins a link chain in metal"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, so only the layout has the chains"
 
 # ============================================================================
 # Clock-domain crossings
@@ -225,11 +188,11 @@ extra_rules = false
 # ============================================================================
 # Faults
 # ============================================================================
-# Each of the project's own checks of L10 is run on a copy whose source or
-# built file holds one deliberate fault. The checks are the make targets of
-# make/eco_checks.mk or the scripts that they run.
+# Each of the project's own checks of release 1.3's level is run on a copy whose
+# source or built file holds one deliberate fault. The checks are the
+# eco-* targets of make/eco.mk or the scripts that they run.
 
-# Manufacturability rules on L10's routed DEF
+# Manufacturability rules on the routed DEF
 [[fault]]
 name    = "eco_rules_padding"
 build   = "python3 tests/faults/damage_def.py padding build/eco/final/mhb_core.def"
@@ -258,33 +221,40 @@ command = "python3 scripts/check_rules.py build/eco/final/mhb_core.def flow/conf
 says    = "um on Metal3"
 needs   = ["build/eco/final/mhb_core.def"]
 
-# Clock trees on L10's routed database
+# Clock insertion and skew on the routed database
 [[fault]]
 name    = "eco_clock_leaf_delay"
-build   = "make -s fault-eco-clock-leaf"
+build   = "make -s eco-fault-clock-leaf"
 command = "make -s eco-clock-check"
 says    = "check_clocks: FAIL"
-needs   = ["build/flow/results/ihp-sg13g2/mhb_core/eco/6_final.odb",
-           "build/flow/results/ihp-sg13g2/mhb_core/eco/6_final.sdc"]
+needs   = ["build/eco/flow/results/ihp-sg13g2/mhb_core/base/6_final.odb",
+           "build/eco/flow/results/ihp-sg13g2/mhb_core/base/6_final.sdc"]
 
-# Spare cells of L10 against L9's plan less the used spares
+# Spare cells of the final database against their plan
 [[fault]]
 name    = "eco_spare_removed"
-build   = "make -s fault-eco-spare-removed"
-command = "make -s eco-spare-check"
+build   = "make -s eco-fault-spare-removed"
+command = "make -s eco-spare-check SPARE_STAGES=6_final"
 says    = "is missing"
-needs   = ["build/flow/results/ihp-sg13g2/mhb_core/eco/6_final.odb",
-           "build/flow/results/ihp-sg13g2/mhb_core/eco/6_final.sdc",
-           "build/flow/results/ihp-sg13g2/mhb_core/base/spare_plan.txt",
-           "build/eco/final/spares_used.txt"]
+needs   = ["build/eco/flow/results/ihp-sg13g2/mhb_core/base/6_final.odb",
+           "build/eco/flow/results/ihp-sg13g2/mhb_core/base/6_final.sdc",
+           "build/eco/flow/results/ihp-sg13g2/mhb_core/base/spare_plan.txt"]
 
-# Scan shift through L10's netlist
+# Floorplan of the placed DEF
+[[fault]]
+name    = "eco_floorplan_macro_turned"
+build   = "python3 tests/faults/damage_def.py macro build/eco/placed/mhb_core.def"
+command = "python3 scripts/check_floorplan.py build/eco/placed/mhb_core.def flow/config.mk"
+says    = "u_lb_mem_1 is N, not FS"
+needs   = ["build/eco/placed/mhb_core.def"]
+
+# Scan shift through all eight chains of the final netlist
 [[fault]]
 name    = "eco_scan_chain_cut"
 build   = "python3 tests/faults/damage_netlist.py build/eco/final/mhb_core.v"
-command = "make -s eco-scan-shift"
+command = "make -s eco-scan-shift SCAN_NETLIST=build/eco/final/mhb_core.v"
 says    = "SCAN SHIFT MISS"
-needs   = ["build/eco/final/mhb_core.v", "build/eco/final/spares_used.txt"]
+needs   = ["build/eco/final/mhb_core.v"]
 
 # Four-state reset of the patched RTL: the fault goes into rtl/, and the
 # patched copy is made again from it.
@@ -298,8 +268,8 @@ says    = "XCHECK MISS"
 # ============================================================================
 # Hand-off views
 # ============================================================================
-# L10's abstract and timing models are committed under views/eco/ and held
-# to the views that make eco-views has just built.
+# The abstract and timing models are committed under
+# views/eco/ and held to the views that make eco-views has just built.
 [[rebuilt]]
 committed = "views/eco/mhb_core.lef"
 built     = "build/eco/views/mhb_core.lef"
@@ -308,16 +278,16 @@ built     = "build/eco/views/mhb_core.lef"
 committed = "views/eco/mhb_core_*.lib"
 built     = "build/eco/views/mhb_core_*.lib"
 
-# A timing model of L10 written without the block's parasitics. The copy is
-# made while the sign-off run is writing, so the model is held to the
-# netlist alone there.
+# A timing model written without the block's parasitics. The copy is made
+# while the sign-off run is writing, so the model is held to the netlist
+# alone there.
 [[fault]]
 name    = "eco_views_model_without_spef"
 patch   = "tests/faults/views_model_without_spef.patch"
 build   = "make -s eco-views-model VIEW_MODE=func VIEW_CORNER=slow"
 command = "make -s eco-model-check SIGNOFF_DETAIL=none"
 says    = "where the model and the netlist disagree"
-needs   = ["build/flow/results/ihp-sg13g2/mhb_core/eco/6_final.odb",
+needs   = ["build/eco/flow/results/ihp-sg13g2/mhb_core/base/6_final.odb",
            "build/eco/final/mhb_core.def",
            "build/eco/views/mhb_core.v",
            "build/eco/views/mhb_core_slow.spef",
@@ -329,10 +299,19 @@ needs   = ["build/flow/results/ihp-sg13g2/mhb_core/eco/6_final.odb",
            "build/eco/views/mhb_core_shift_slow.lib",
            "build/eco/views/mhb_core_shift_fast.lib"]
 
-# A reserved Metal5 track covered in L10's abstract
+# A reserved Metal5 track covered in the abstract
 [[fault]]
 name    = "eco_views_reserved_track_covered"
 build   = "python3 tests/faults/views_cover_reserved_track.py build/eco/views/mhb_core.lef"
 command = "make -s eco-abstract-check"
 says    = "reserved tracks not cleared"
+needs   = ["build/eco/final/mhb_core.def"]
+
+# Two pins of a lane bus trading names in the abstract, against the pin
+# order of release 1.2's abstract
+[[fault]]
+name    = "eco_views_pin_order"
+build   = "python3 tests/faults/views_swap_pin_names.py build/eco/views/mhb_core.lef"
+command = "make -s eco-abstract-check"
+says    = "pin order differs from views/mhb_core.lef"
 needs   = ["build/eco/final/mhb_core.def"]

@@ -1,5 +1,5 @@
 # ============================================================================
-# trunk_pins_sp.tcl : tree cells whose trunk pin sits beside a rail stack
+# 20_trunk_pins.tcl : tree cells whose trunk pin sits beside a rail stack
 # ============================================================================
 
 # Follows flow/eco/10_trunk_access.tcl, whose procedure and trunk list it
