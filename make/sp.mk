@@ -14,7 +14,7 @@ SP_NEW    := $(sort $(wildcard sp/rtl/*.sv))
 
 .PHONY: sp-src
 
-# The copy is made afresh each time, as make eco-src makes L10's.
+# The copy is made afresh each time, as make eco-src makes release 1.3's.
 sp-src:
 	test -n "$(ECO_PATCHES)" || { echo "sp-src: no patch in eco/"; exit 1; }
 	test -n "$(SP_NEW)" || { echo "sp-src: no module in sp/rtl/"; exit 1; }
