@@ -20,7 +20,7 @@ COMPACT_VARS = BUILD=$(COMPACT_BUILD) DESIGN=$(COMPACT_DESIGN) FLOW_CONFIG=flow/
 .PHONY: compact-src signoff-compact
 
 # The patched copy of the RTL and testbench, made as make eco-src makes
-# L10's, in the derivative's folder so that the two never share one.
+# release 1.3's, in the derivative's folder so that the two never share one.
 compact-src:
 	$(MAKE) --no-print-directory eco-src BUILD=$(COMPACT_BUILD)
 
