@@ -106,12 +106,14 @@ S6    a pixel reset with the toggle already at 0 gives the  high      64 pixel c
 
 Release 1.3's change of the deskew lock rule and its making in metal alone
 were read for cases that could fail before any of it was written. The rule
-is in the interface specification, section 2.3, and the engineering change
-in the block specification, section 13. The table gives each case, what
-covers it and its result in SO11, the ECO's whole sign-off run on layout
-L10, and in R6, the release run of release 1.3, which rebuilt L9 and L10
-from a clean checkout and signed off both. The bench runs are those of the
-ECO's patched testbench.
+is in the interface specification, section 2.3. The table gives each case,
+what covers it and its result in SO11, the ECO's whole sign-off run on
+layout L10, and in R6, the release run of release 1.3, which rebuilt L9 and
+L10 from a clean checkout and signed off both. The bench runs are those of
+the ECO's patched testbench. Release 1.3's level is laid out on all layers
+from its own synthesis of the patched RTL (block specification, section
+13), so cases E9, E11 and E12, which concern the change in metal alone on
+L9, do not arise in its build.
 
 ====  ====================================================  ========  ====================================================  ==============================  ===========
 No.   Failing case                                          Severity  Fix or outcome                                        Covered by                      Result

@@ -199,10 +199,10 @@ Metal5 minimum of 25% in any window of 800 by 800 um (M5Fil.h), missed in 20
 windows. No other rule, the extra ones and the fill's spacing rules
 included, found a marker.
 
-Run D4 (`make eco-drc-extra`) checked the GDS of L10, the layout of release
-1.3, in the same way. Its new wires and the fill cleared beside them moved
-Metal2 to 36.54%, Metal3 to 38.84% and Metal4 to 40.62%; every other layer
-has the density in the table. D4 found the same 22 markers of the same
+Run D4 checked the GDS of L10, release 1.3's function made in metal alone
+on L9 (section 12), in the same way. Its new wires and the fill cleared
+beside them moved Metal2 to 36.54%, Metal3 to 38.84% and Metal4 to 40.62%;
+every other layer has the density in the table. D4 found the same 22 markers of the same
 three rules and no other marker (runs/drc_density.txt).
 
 The chip must fill TopMetal2 over the block at the chip level, together with
@@ -563,13 +563,15 @@ the corridor in the bypass stage regions.
 12 Release 1.3
 ==============
 
-Release 1.3 is layout L10: release 1.2's layout L9 with a change of the
-deskew lock rule made in the metal and via layers alone, on L9's spare
-cells. Everything in sections 1 to 11 holds for L10 as written for L9,
-except what this section gives. The figures here come from SO11, the
-ECO's whole sign-off run on L10 with --record; release 1.3's release run
-R6 (commit 96e045e) rebuilt L10 byte for byte from a clean checkout and
-gave the same figures.
+Release 1.3's level is release 1.2's function with a change of the deskew
+lock rule, laid out on all layers from its own synthesis of the changed RTL,
+in release 1.2's outline and with release 1.2's flow settings (block
+specification, section 13). Sections 2 to 11 hold for it as written for
+release 1.2, except what this section gives. The figures in this section
+come from SO11, the whole sign-off run with --record on layout L10, which
+holds release 1.3's function made in metal alone on L9; release 1.3's
+release run R6 (commit 96e045e) rebuilt L10 byte for byte from a clean
+checkout and gave the same figures.
 
 Function. Lock is lost at the second unmatched alignment marker with no
 matched pair between them, where release 1.2 lost it at the first, so a
@@ -578,36 +580,28 @@ the TV no longer loses the picture (interface specification, section 2.3).
 Loss of either lane's alignment still loses lock at once. Nothing else of
 the block's function changes.
 
-Pins and abstract. Nothing changes at the pins: the LEF abstract of L10
-(views/eco/mhb_core.lef) equals L9's, and the ports, pin shapes, pin order,
-outline and supply pins are those of L9, as the ECO's frozen check shows.
+Pins and abstract. The outline, pins and supply straps are placed by release
+1.2's floorplan and grid scripts in release 1.2's outline, and the abstract
+check holds the pin order of the level's abstract (views/eco/mhb_core.lef)
+on every edge to release 1.2's abstract.
 
-Masks. The change needs eight masks of release 1.2 made again. The layer
-XOR of the two GDS files gives these layers, and no other:
+Masks. The level is a layout of its own, and every mask, base layers
+included, is made from its own GDS (build/eco/views/mhb_core.gds, written by
+`make eco-views`). No mask of release 1.2 is reused.
 
-==========  ================================================
-Layers      Change
-==========  ================================================
-Via1        new vias of the patched nets
-Metal2      new wires, fill cleared beside them
-Via2        new vias of the patched nets
-Metal3      new wires, fill cleared beside them
-Via3        new vias of the patched nets
-Metal4      new wires, fill cleared beside them
-Via4        new vias of the patched nets
-Metal5      new wires
-==========  ================================================
+Views. `make eco-views` writes the hand-off views of section 2 from the
+level's routed database into build/eco/views/. The abstract and the timing
+models are committed under views/eco/, and the level's whole sign-off run
+holds them to the ones just built. `make eco-model-check` holds the models
+to the netlist and to that run as in section 2.
 
-Activ, GatPoly, Cont, the implants, the wells, Metal1, TopVia1 and
-TopMetal1 are unchanged. The whole report is runs/gds_xor_l10.txt.
-
-Timing models. L10's models and parasitics replace L9's (views/eco/ against
-views/). The port arcs move by at most 0.037 ns, most of that on the
-link_clk insertion (max_clock_tree_path) and the scan_in[2] constraints.
-The link_clk minimum period of the slow model rises from 6.764 to 7.961 ns,
-since the new lock logic is now the block's worst link path, with 0.375 ns
-of setup slack against L9's 1.569 ns. That path lies inside the block, so
-the chip's own timing is not affected by it.
+Timing models. The port arcs move by at most 0.037 ns against release 1.2's
+models, most of that on the link_clk insertion (max_clock_tree_path) and the
+scan_in[2] constraints. The link_clk minimum period of the slow model rises
+from 6.764 to 7.961 ns, since the new lock logic is the block's worst link
+path, with 0.375 ns of setup slack against L9's 1.569 ns. That path lies
+inside the block, so the chip's own timing is not affected by it. The table
+below gives the main figures.
 
 ====================================  ==============  ==============
 Figure                                L9 (SO9)        L10 (SO11)
@@ -618,35 +612,9 @@ Power at the workload                 27.64 mW        27.66 mW
 Registers on the scan chains          8,939           8,940
 ====================================  ==============  ==============
 
-Scan. The strike register is a used spare flop on chain 3, which holds
-1,290 registers in L10 against 1,289 in L9. A full load still takes 1,290
-shift cycles.
-
-Spares. The change uses 24 spare cells of three link modules in the north
-band, and four gates of the old lock logic that it frees. The table lists
-the three modules, and the spare check of L10 counts the rest: 900 cells,
-with every other module whole.
-
-==============  ======================================  ===============  =====================
-Module          Used                                    Function         Left
-==============  ======================================  ===============  =====================
-spare_link_06   2 inv, 2 nand2, 2 nor2, mux2, a21oi,     slots 0 and 1    xor2, sdfrbpq, ties
-                buf_4
-spare_link_24   2 inv, 2 nand2, 2 nor2, mux2, a21oi,     slots 2 and 3    sdfrbpq, ties
-                xor2, buf_4
-spare_link_02   inv, xor2, a21oi, nor2, sdfrbpq          slot 4, strike   2 nand2, nor2, inv,
-                                                                          mux2, buf_4, ties
-Lock logic      _32593_ inv, _32592_ nand2, _32421_      loss of lock     -
-                nand3, _32594_ nor2b (freed)
-==============  ======================================  ===============  =====================
-
-The cells of each slot count that slot's unmatched and matched markers into
-the strike chain, and the lock logic's freed gates combine the slots into
-the loss of lock. build/eco/final/spares_used.txt, written by
-`make eco-layout`, gives each used cell's function.
-
-Per region, the north band keeps 298 of its 322 link spare cells, and the
-other regions all of theirs.
+Scan and spares. The strike register is a scan flop like any other, stitched
+into a link_clk chain by placement. The level carries its own spare modules,
+placed as in section 11, and uses none of them.
 
 13 Compact derivative (release 1.4)
 ===================================
@@ -738,7 +706,7 @@ Registers on the scan chains          8,940           8,940
 Spares. L11 has its own spare modules, 69 of the mix of section 11 (44
 link, 22 pixel, 3 bypass, 966 cells), put in after detailed placement, with
 every register within 200 um of a module of its own clock. None is used.
-A fix in metal on L11 would be made on them as release 1.3's was on L9's.
+A fix in metal on L11 would be made on them.
 
 14 Single-port derivative (release 1.5)
 =======================================

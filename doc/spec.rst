@@ -110,8 +110,8 @@ sets strike, and a matched pair clears it. strike is cleared whenever the
 output is not ready, and so at every gain of lock, and by the link reset. The
 unit's marker compare already exists for the old rule, so the change is one
 register and about 21 gates on the compare's outputs. Release 1.2 lost lock
-at the first unmatched marker and had no such register. The change is made in
-metal on release 1.2's spare cells (section 13).
+at the first unmatched marker and had no such register. Release 1.3's level
+is laid out from its own synthesis of the changed RTL (section 13).
 
 4 Rates
 =======
@@ -416,11 +416,8 @@ master and with its dont_touch flag, every module with the full mix, every
 input tied by its own module's ties, no output or pin reaching other logic or
 a clock net, and every register within the distance.
 
-Release 1.3 uses 24 spare cells of link modules 06, 24 and 02 in the north
-band (section 13), which leaves 900 of the 924 cells. Its spare check
-takes the plan less the used cells, and requires those to be connected and
-no longer tied. Counted over the cells left, the largest distances from a
-register to a module of its clock are those of L9.
+Release 1.3's level (section 13) gets its own modules in the same way, and
+none of them is used.
 
 10 Manufacturability rules
 ==========================
@@ -432,12 +429,17 @@ installed kit and only adds restrictions.
 Rule                                        Implementation
 ==========================================  ==================================================
 Clock nets from the root to the last        layer range for clock trunks at global and
-buffer use Metal4 and Metal5 only           detailed routing; after routing, a trunk that
-                                            reaches a pin on a longer jog is routed again,
-                                            and a tree cell whose trunk pin still sits
-                                            beside a rail's via stack moves along its row
-                                            (flow/eco/10_trunk_access.tcl,
-                                            flow/eco/20_trunk_pins.tcl)
+buffer use Metal4 and Metal5 only           detailed routing; after routing, every layout
+                                            runs the three edits of flow/eco/ in turn: a
+                                            trunk that reaches a pin on a longer jog is
+                                            routed again (10_trunk_access.tcl), a tree
+                                            cell whose trunk pin still sits beside a
+                                            rail's via stack moves along its row
+                                            (20_trunk_pins.tcl), and a trunk that crosses
+                                            a column of rail stacks below Metal4 away from
+                                            its pins is routed again alone, with Metal2
+                                            and Metal3 obstructed over the column
+                                            (30_trunk_detours.tcl)
 Cells with five or more signal pins, scan   placement padding by master, found by query, at
 flops included, get one empty site on each  every placement and repair step
 side
@@ -492,48 +494,22 @@ in the testbench's README and in the design review record.
 13 Engineering change of release 1.3
 ====================================
 
-Release 1.3 is layout L9 of release 1.2 with the deskew lock change of
-section 3 made in the metal and via layers alone, as it would be once the
-masks of release 1.2 exist. Release 1.2's RTL, testbench, constraints and
-flow scripts stay as they are, so make rebuilds L9 from them, and the change
-is kept apart in eco/ as two patches and the layout scripts. make applies
-the patches to a copy of the sources in the build folder and synthesizes the
-copy, whose netlist the ECO's equivalence check takes as the reference.
+Release 1.3 changes the deskew lock rule of section 3 and nothing else of
+the function. Release 1.2's RTL, testbench, constraints and flow scripts
+stay as they are, so make builds release 1.2's level from them, and the
+change is kept apart in eco/ as two patches, one for the RTL and one for the
+testbench and reference model. make eco-src applies both to a copy of the
+sources in build/eco/src, and make eco-bench runs the patched testbench on
+the patched RTL.
 
-The layout change starts from L9's final database as a flow variant of its
-own, layout L10. It finds the deskew unit's marker, compare and ready nets by
-function, and wires the new logic onto the spare modules nearest the lock
-register. A first form spread the five slot steps over five modules and
-missed setup at the slow corner by 2.35 ns on the 150 to 400 um hops
-between them, so the steps are packed into the two nearest modules, with
-their buf_4 cells on the two long hops, and end on the four gates of the old
-mismatch term, which the change frees beside the lock logic. The table
-gives the cells that the change uses.
-
-==============  =========  =======================================  ================
-Module          Distance   Cells used                               Function
-==============  =========  =======================================  ================
-spare_link_06   118.0 um   2 inv, 2 nand2, 2 nor2, mux2, a21oi,      slots 0 and 1
-                           buf_4
-spare_link_24   146.9 um   2 inv, 2 nand2, 2 nor2, mux2, a21oi,      slots 2 and 3
-                           xor2, buf_4
-spare_link_02   238.6 um   inv, xor2, a21oi, nor2, sdfrbpq           slot 4, strike
-Lock logic      -          inv, nand2, nand3, nor2b (freed)          loss of lock
-==============  =========  =======================================  ================
-
-Distances are from the lock register to the module's centre. The strike flop
-takes the lock register's clock leaf, reset and scan enable nets, and scan
-chain 3 is cut between two neighbouring deskew registers to take it, so that
-chain holds one flop more. No cell is added, removed, moved or resized, and
-no hold repair was needed.
-
-The patched nets are routed with every other net held, and their wiring is
-spliced into the database. Twelve untouched nets whose wires covered an
-output pin of a used spare are routed again with them. Metal fill is cleared
-only within 0.42 um of the new shapes. The ECO's sign-off configuration
-holds L10 to L9 in a frozen check: the same cells in the same places, the
-same pins, outline and ports, and the same shapes on every routing and
-supply layer except on the nets that the change wires.
+Release 1.3's level (sign-off configuration mhb_core_eco) is laid out anew
+on all layers from its own synthesis of the patched copy, in build/eco, with
+release 1.2's outline and flow settings (flow/config.mk), as the compact
+derivative of section 14 is laid out in its own outline. Its floorplan,
+pins, grid, spare modules, clock trees and scan chains are built as in
+sections 9 to 11, under the rules of section 10, and its cells, wiring and
+every mask are its own. Every Makefile target runs on it under the prefix
+eco-, such as make eco-layout, make eco-views and make signoff-eco.
 
 14 Compact derivative
 =====================

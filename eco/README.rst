@@ -6,9 +6,14 @@ Release 1.3 functional change
 =============================
 
 Release 1.3 changes the deskew lock rule of release 1.2 (interface
-specification, section 2.3) by an engineering change in metal alone on the
-routed layout L9. Release 1.2's RTL, testbench and flow stay as they are, so
-that make rebuilds L9, and everything of the change is kept here.
+specification, section 2.3). Release 1.2's RTL, testbench and flow stay as
+they are, so that make builds release 1.2's level from them, and the change
+is kept here as two patches. ``make eco-src`` applies both to a copy of the
+sources in ``build/eco/src``.
+
+The files of this folder are listed in the table below. The two patches are
+in use. The scripts made the change in metal alone on layout L9 and are kept
+outside the build and CI.
 
 ====================  =======================================================
 File                  Content
@@ -28,30 +33,38 @@ File                  Content
 Layout
 ------
 
-``make eco-layout`` starts from L9's final database and writes layout L10 as
-the flow variant eco, then the flow's report and GDS steps and the final
-DEF, netlist and GDS in build/eco/final. The joined nets are found by
-function, not by name: 4,096 random patterns through the deskew unit's
-output logic match each of the RTL's terms (the marker of each lane and
-slot, the slot compare, the old mismatch term and ready) to exactly one net
-of L9's netlist, and the script stops if a term matches none or several.
+Release 1.3's level is laid out on all layers from its own synthesis of the
+patched copy, in release 1.2's outline and with release 1.2's flow settings
+(``flow/config.mk``), in ``build/eco``. Every Makefile target runs on it
+under the prefix ``eco-``: ``make eco-layout`` builds the layout,
+``make eco-views`` writes its hand-off views (committed under
+``views/eco``), and ``make signoff-eco`` runs the layout, the views, the own
+checks and the whole sign-off with ``signoff/mhb_core_eco.toml``. The block
+specification, section 13, describes the level.
 
-The new logic uses 24 spare cells (23 gates and the flop) of modules
-spare_link_06, spare_link_24 and spare_link_02, the ones nearest the lock
-register, and the four gates of the old mismatch term, which the change
-frees beside the lock logic. The first form of the logic spread the slot chain over five modules and missed
-setup by 2.35 ns at the slow corner on 150 to 400 um hops, so the chain now
-runs through the two nearest modules, with their buf_4 cells on the two
-long hops. The strike flop takes the lock register's clock leaf, reset and
-scan enable nets, and joins scan chain 3 between two neighbouring deskew
-registers. No cell is added, removed, moved or resized.
+Metal-only ECO scripts
+----------------------
 
-The router moves untouched neighbours and clock trunks of a routed database
-even when they are fixed. The patched nets are therefore routed in a scratch
-session from the DEF with every other net held as special wiring, and their
-wiring is spliced into the database. Twelve untouched nets whose wires
-covered an output pin of a used spare are routed again with them, and the
-frozen check of the ECO's sign-off names each of them.
+The scripts of the table, with ``scripts/gds_xor.py``, build layout L10,
+release 1.3's change made in the metal and via layers alone on L9's routed
+database and spare cells. They ran with ``make eco-layout``,
+``make eco-xor`` and ``make eco-image`` at commit d0cbd38 (release 1.5),
+whose Makefile builds L9 and then L10 on it. The targets that run them are
+those of that commit.
+
+``deskew_nets.py`` finds the joined nets by function, not by name: 4,096
+random patterns through the deskew unit's output logic match each of the
+RTL's terms (the marker of each lane and slot, the slot compare, the old
+mismatch term and ready) to exactly one net of L9's netlist, and the script
+stops if a term matches none or several. ``lock_eco.tcl`` wires the new
+logic onto 24 spare cells of modules spare_link_06, spare_link_24 and
+spare_link_02 and onto the four gates of the old mismatch term, which the
+change frees. The router moves untouched neighbours and clock trunks of a
+routed database even when they are fixed, so ``held_route.tcl`` routes the
+patched nets in a scratch session from the DEF with every other net held as
+special wiring, and ``def_wires.py`` and ``splice.tcl`` put that wiring into
+the database. ``scripts/gds_xor.py`` compares the layers of L9's and L10's
+GDS.
 
 Test changes
 ------------
