@@ -90,7 +90,7 @@ STAGE_DIGESTS := $(shell $(PYTHON) scripts/stage_digest.py $(FLOW_CONFIG) \
                     flow/setup_rules.tcl flow/floorplan_size.tcl flow/floorplan.tcl flow/scan_swap.tcl \
                     flow/make_tracks.tcl flow/fastroute.tcl flow/pdn.tcl flow/pdn_stacks.tcl flow/reserved_tracks.tcl \
                     $(FLOW_CONFIG_FILES) \
-  --stage place     @Placement flow/padding.tcl flow/scan_stitch.tcl flow/global_place_post.tcl flow/spare_cells.tcl \
+  --stage place     @Placement flow/padding.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/spare_cells_legal.tcl \
   --stage cts       "@Clock tree and repair" flow/cts.tcl \
   --stage grt       @Routing flow/global_route.tcl tools/clock_trunks.tcl \
   --stage route     flow/decap.tcl \

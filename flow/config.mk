@@ -107,8 +107,13 @@ export SPARE_SPREAD                       = 20
 export SPARE_BUCKET                       = 10
 export SPARE_TIE_LOADS                    = 8
 
+# The chains are stitched after global placement, and the spare modules go
+# in once every register stands in its row (spare_cells_legal.tcl). Put
+# down at global placement, one module of the first mended layout ended
+# 205.8 um from a lane register after legalization.
 export PRE_GLOBAL_PLACE_TCL               = $(FLOW_DIR)/padding.tcl
-export POST_GLOBAL_PLACE_TCL              = $(FLOW_DIR)/global_place_post.tcl
+export POST_GLOBAL_PLACE_TCL              = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL              = $(FLOW_DIR)/spare_cells_legal.tcl
 export PRE_RESIZE_TCL                     = $(FLOW_DIR)/padding.tcl
 export PRE_DETAIL_PLACE_TCL               = $(FLOW_DIR)/padding.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL   = $(FLOW_DIR)/padding.tcl
@@ -148,6 +153,11 @@ export CTS_LEAF_BUFFER        = sg13g2_buf_2
 # The SRAM inputs need up to 1.03 ns of hold at the slow corner, and the
 # extracted wires take up to 0.11 ns of what the repair leaves.
 export HOLD_SLACK_MARGIN      = 0.15
+
+# Sign-off's slow corner takes the extracted capacitance times 1.12. Without
+# a margin, a line-buffer SRAM output reached 71.6 fF there against its
+# 64 fF limit.
+export CAP_MARGIN             = 20
 
 # ----------------------------------------------------------------------------
 # Routing

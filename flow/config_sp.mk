@@ -71,11 +71,6 @@ export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/floorplan_sp.tcl
 # Placement
 # ----------------------------------------------------------------------------
 
-# Chains are stitched after global placement as at full size, and the spare
-# modules go in after detailed placement, as in the compact derivative.
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/spare_cells_legal.tcl
-
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
