@@ -16,3 +16,12 @@ ECO_VARS = BUILD=$(ECO_BUILD) DESIGN=$(ECO_DESIGN) \
 
 eco-%: eco-src
 	$(MAKE) --no-print-directory $* $(ECO_VARS)
+
+# Pictures of the routed layout, beside those of release 1.2's
+ECO_REPORTS := $(ECO_BUILD)/flow/reports/ihp-sg13g2/$(TOP)/base
+
+.PHONY: eco-images
+eco-images:
+	$(MAKE) --no-print-directory eco-layout-images
+	cp $(ECO_REPORTS)/6_routed.png doc/images/$(TOP)_eco_layout.png
+	cp $(ECO_REPORTS)/6_clock_trees.png doc/images/$(TOP)_eco_clock_trees.png
