@@ -6,7 +6,7 @@ mhb_core integration notes
 ========
 
 mhb_core is the MHL-to-HDMI bridge core of the adapter chip, delivered as a
-flat hard macro on IHP SG13G2. It holds 29,513 logic cells and seven
+flat hard macro on IHP SG13G2. It holds 29,465 logic cells and seven
 two-port SRAMs, and runs on three mutually asynchronous clocks: link_clk
 (120 MHz), pix_clk (up to 74.25 MHz) and byp_clk (148.5 MHz). Its ports,
 registers and protocols are defined in the interface specification, and its
@@ -15,24 +15,23 @@ chip needs to place, connect, clock, power and test the block.
 
 These notes describe release 1.2, at the release commit given in the README,
 and section 12 gives what release 1.3 changes.
-Release 1.2 adds 66 spare modules in the base layers (section 11), so that a
+Release 1.2 adds 71 spare modules in the base layers (section 11), so that a
 small fix after the masks are made changes only metal and via layers. Its
 RTL, ports, outline and unit floorplan are those of release 1.1, which
 lowered the power at the workload from release 1.0's 35.28 mW by clock gates
-at the source (173 in the routed netlist), buf_2 leaf buffers in the clock
+at the source (174 in the routed netlist), buf_2 leaf buffers in the clock
 trees, no repairs kept from timing-driven placement and an ECO stage that
 routes again every clock trunk that reached a buffer pin on a long jog below
 the clock layers.
 
-The layout of release 1.2 is L9, which is release 1.1's flow with the spare
-modules put in after global placement. Unless a figure names another
-source, it comes from SO9, the whole sign-off run on L9, or from the files
-that L9 wrote (build/final/). SO9 passed every check of the design and the
-layout; two planted faults of the project's own checks were not caught
-there, because the floorplan check and the spare check's printout did not
-yet know the spares, and both were caught in a later run of the faults
-check after those checks were mended (runs/release_1_2.rst, section 6). The
-release run of release 1.2 is given in the README.
+The layout of release 1.2 is L15, which is release 1.1's flow with the
+spare modules put in after detailed placement, the three clock-trunk edits
+of the block specification, section 10, and repair to a capacitance margin
+of 20%. Unless a figure names another source, it comes from SO18, the whole
+sign-off run on L15, or from the files that L15 wrote (build/final/). SO18
+passed all 31 checks of the design and the layout, and its faults check
+caught all twelve planted faults of the project's own checks. The release
+run of release 1.2 is given in the README.
 
 2 Hand-off views
 ================
@@ -69,11 +68,11 @@ Each model is written in a session of its own, with only that corner's
 libraries loaded, from constraints without driving cells. The port budgets
 of the specification count from the mean clock arrival at the block's
 registers, so the plain input and output delays of each SDC differ by corner
-(the lane inputs' maximum delay is 4.880 ns at the slow corner and 4.001 ns
+(the lane inputs' maximum delay is 4.952 ns at the slow corner and 4.019 ns
 at the fast one). `make model-check` times the routed netlist with its
 parasitics under each SDC and holds it to the last sign-off run, and holds
 each model to the netlist, by port group (lane, eCBUS, bypass in, TMDS, PLL
-word, bypass out, scan), within 10 ps or 1%. On L9 it passed against SO9
+word, bypass out, scan), within 10 ps or 1%. On L15 it passed against SO18
 at all five modes and corners. A Liberty pin holds its wire as one lumped
 capacitance, so a model used with a driving cell on the clock ports can read
 some picoseconds away from the netlist (up to 13 ps on L8, bypass output
@@ -99,7 +98,7 @@ outline was fixed at RTL freeze.
 The supply pins are the vertical TopMetal1 straps of the block's grid, which
 run from y = 11.12 um to y = 2,226.64 um. The chip connects to them with
 TopVia2 from its own TopMetal2 grid. The straps are given in the table below
-(DEF of L9).
+(DEF of L15).
 
 ======  =========  ======  ==========  ===========  =========================
 Net     Layer      Straps  Width (um)  Pitch (um)   Centres, x (um)
@@ -108,22 +107,22 @@ VDD     TopMetal1  24      2.20        75.60        23.68 to 1,762.48
 VSS     TopMetal1  23      2.20        75.60        61.48 to 1,724.68
 ======  =========  ======  ==========  ===========  =========================
 
-Static IR drop was analysed in SO9 with ideal supplies at every strap. The
+Static IR drop was analysed in SO18 with ideal supplies at every strap. The
 current that the analysis assumes is the average power of the workload run
-(section 8) in the logic cells and SRAMs, 27.54 mW at the typical corner and
-1.20 V, or about 22.9 mA through each rail, spread over the cells by their
+(section 8) in the logic cells and SRAMs, 27.42 mW at the typical corner and
+1.20 V, or about 22.8 mA through each rail, spread over the cells by their
 own power. The 0.11 mW that the decap cells leak is left out of it. The
 results are given in the table below.
 
 ======  ==========  ===========  =========  ========================================
 Rail    Worst drop  Of 1.20 V    Average    Worst point
 ======  ==========  ===========  =========  ========================================
-VDD     7.77 mV     0.65%        0.37 mV    load_slew48141 at (1,726.49, 1,421.56) um
-VSS     6.65 mV     0.55%        0.38 mV    load_slew48065 at (1,765.26, 1,417.81) um
+VDD     6.45 mV     0.54%        0.37 mV    load_slew48881 at (1,693.37, 1,421.56) um
+VSS     6.59 mV     0.55%        0.37 mV    load_slew48844 at (1,766.70, 1,424.75) um
 ======  ==========  ===========  =========  ========================================
 
 The limit of 3% per rail is shared between the block and the chip, because
-their drops add. The block's worst drop is 0.65%, which leaves 2.35% for the
+their drops add. The block's worst drop is 0.55%, which leaves 2.45% for the
 chip's grid down to the TopMetal1 straps.
 
 3.3 Routing layers and reserved tracks
@@ -131,15 +130,15 @@ chip's grid down to the TopMetal1 straps.
 
 Signals inside the block are routed on Metal5 and below, and the grid's rails
 and straps are on Metal1, Metal5 and TopMetal1. TopMetal2 and TopVia2 are free
-for the chip. The GDS of L9 holds no shape on either layer (counted with
-KLayout on build/final/mhb_core.gds), and SO9 found no signal net above
+for the chip. The GDS of L15 holds no shape on either layer (counted with
+KLayout on build/final/mhb_core.gds), and SO18 found no signal net above
 Metal5 and no supply net above TopMetal1. The LEF abstract obstructs the whole
 block on Metal1 to Metal4 and TopMetal1, and on Metal5 outside the reserved
 tracks.
 
 Every fourth Metal5 track is kept empty over the whole block, SRAMs included,
 for the chip's routing. The reserved tracks are given in the table below
-(TRACKS and BLOCKAGES of the DEF of L9, and the floorplan log).
+(TRACKS and BLOCKAGES of the DEF of L15, and the floorplan log).
 
 =====================  ==================================================
 Item                   Value
@@ -173,8 +172,8 @@ Metal5 and TopMetal2 get no fill. On Metal5 the reserved tracks, every
 1.68 um, leave bands of only 0.64 um between their keep-outs, and the kit's
 smallest filler is 1 um wide. TopMetal2 belongs to the chip.
 
-Density and the kit's extra DRC rules were checked on the GDS of L9, the
-layout of release 1.2, in run D3 (`make drc-extra`). D3 checked it with the
+Density and the kit's extra DRC rules were checked on the GDS of L9, which
+has release 1.2's outline, grid and fill rules, in run D3 (`make drc-extra`). D3 checked it with the
 kit's whole DRC deck, 862 rules with the extra rules, and with its density
 rules (build/signoff/mhb_core.drc_extra). The density of each layer over the
 block is given in the table below (drc/density.log of D3).
@@ -200,7 +199,7 @@ windows. No other rule, the extra ones and the fill's spacing rules
 included, found a marker.
 
 Run D4 checked the GDS of L10, release 1.3's function made in metal alone
-on L9 (section 12), in the same way. Its new wires and the fill cleared
+on L9, in the same way. Its new wires and the fill cleared
 beside them moved Metal2 to 36.54%, Metal3 to 38.84% and Metal4 to 40.62%;
 every other layer has the density in the table. D4 found the same 22 markers of the same
 three rules and no other marker (runs/drc_density.txt).
@@ -226,9 +225,8 @@ the constraints time the pin against, and "async" marks a pin bounded by a
 maximum delay instead of an input delay.
 
 The table is generated by scripts/pin_table.py from the routed DEF of layout
-L8 (build/final/mhb_core.def) and the SDC written with it, and its pin order
-was checked against the LEF abstract of `make views`. The script's output on
-the routed DEF of L9 gives the same rows. `python3
+L15 (build/final/mhb_core.def) and the SDC written with it, and its pin order
+was checked against the LEF abstract of `make views`. `python3
 scripts/pin_table.py` prints it again from the current files.
 
 .. Generated by scripts/pin_table.py from build/final/mhb_core.def
@@ -300,35 +298,35 @@ registers (section 5).
 Each clock enters on its own pin and has its own tree inside the block. The
 chip balances its clock sources to those pins with the insertion delays in
 the table below, in ns. Latest, earliest and skew come from the project's
-clock check on the routed database of L9 (build/final/clocks.rpt), over the
+clock check on the routed database of L15 (build/final/clocks.rpt), over the
 registers and SRAM clock pins of each domain. The mean arrival at the
-registers is the sign-off command's own measure in SO9, and it is the
+registers is the sign-off command's own measure in SO18, and it is the
 reference of the port budgets. The spare flops have their clock pins tied
 low and are on no tree.
 
 ========  ======  =========  =========  ======  ========  ======  ============
-Clock     Corner  Registers  SRAM pins  Latest  Earliest  Skew    Mean (SO9)
+Clock     Corner  Registers  SRAM pins  Latest  Earliest  Skew    Mean (SO18)
 ========  ======  =========  =========  ======  ========  ======  ============
-link_clk  slow    6,447      7          1.666   1.183     0.483   1.635
-link_clk  typ     6,447      7          1.065   0.771     0.294   1.049
-link_clk  fast    6,447      7          0.723   0.530     0.193   0.714
-pix_clk   slow    2,248      7          1.660   1.294     0.366   1.671
-pix_clk   typ     2,248      7          1.057   0.829     0.228   1.058
-pix_clk   fast    2,248      7          0.714   0.564     0.150   0.713
-byp_clk   slow    244        0          1.413   1.309     0.103   1.404
-byp_clk   typ     244        0          0.905   0.828     0.076   0.881
-byp_clk   fast    244        0          0.611   0.564     0.047   0.588
+link_clk  slow    6,665      7          1.580   1.106     0.473   1.573
+link_clk  typ     6,665      7          1.021   0.718     0.302   1.008
+link_clk  fast    6,665      7          0.691   0.484     0.207   0.685
+pix_clk   slow    2,267      7          1.560   1.264     0.296   1.563
+pix_clk   typ     2,267      7          0.995   0.806     0.189   0.995
+pix_clk   fast    2,267      7          0.672   0.544     0.127   0.678
+byp_clk   slow    244        0          1.310   1.278     0.032   1.330
+byp_clk   typ     244        0          0.843   0.819     0.024   0.838
+byp_clk   fast    244        0          0.575   0.552     0.022   0.563
 ========  ======  =========  =========  ======  ========  ======  ============
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C). The two measures use different extractions. The clock check
 extracts the final database with its metal fill, which the sign-off
-extraction does not see (section 12). Every sign-off mean lies between the
+extraction does not see (section 15). Every sign-off mean lies between the
 clock check's earliest and latest arrivals, except those of pix_clk at the
-slow and typical corners, which lie 0.011 and 0.001 ns above the latest. The
-cause was not traced. In SO9 the registers behind the ports lie within
-0.090 ns (link_clk), 0.028 ns (pix_clk) and 0.069 ns (byp_clk) of the mean at
-the slow corner.
+slow and fast corners and of byp_clk at the slow corner, which lie 0.003,
+0.006 and 0.020 ns above the latest. The cause was not traced. In SO18 the
+registers behind the ports lie within 0.100 ns (link_clk), 0.023 ns
+(pix_clk) and 0.017 ns (byp_clk) of the mean at the slow corner.
 
 6 PLL word interface
 ====================
@@ -379,19 +377,20 @@ north 250 um of the corridor under the input pins, and stage 2 into the south
 1.7 mm of the corridor. byp_clk enters at x = 1,732.80 um on the north edge,
 and its trunk runs down the corridor to a split that balances both stages.
 
-In SO9 the bypass ports met their budgets at every corner. The block's worst
-output setup slack is a bypass port (byp_out_data[106], 2.320 ns at the slow
-corner), and so is its worst output hold slack (byp_out_valid, 0.173 ns at
-the fast corner). On the input side byp_in_valid into the stage 1 clock gate
-is the block's worst setup path at the typical and fast corners (2.810 and
-3.067 ns), and the worst hold slack of byp_clk is byp_in_data[107] (0.149 ns
-at the fast corner). SO9's reports were not searched for the input setup
-slack at the slow corner, which other paths lead.
+In SO18 the bypass ports met their budgets at every corner. The block's
+worst setup slack at the slow corner is a bypass port (byp_out_valid,
+1.967 ns of output setup), and the bypass outputs keep 0.214 ns of hold at
+the fast corner, where the block's worst output hold slack is a TMDS port
+(tmds_ch0[5], 0.191 ns). On the input side byp_in_valid into the stage 1
+clock gate is the block's worst setup path at the typical and fast corners
+(2.804 and 3.058 ns). The bypass inputs keep 2.358 ns of setup at the slow
+corner and 0.131 ns of hold at the fast corner (SO18's slacks by port group
+in the model check).
 
 8 Power
 =======
 
-Power was computed in SO9 from the activity of the workload run (test=workload
+Power was computed in SO18 from the activity of the workload run (test=workload
 of the testbench) in mode func, at the typical corner, with the parasitics of
 the routed wires. The run sends 4K30 video in packed-pixel lines at four
 pixels per link clock, with data islands and bypass traffic alongside, and
@@ -401,21 +400,20 @@ over the whole run of 273.46 us, bring-up and acquisition included.
 ===========================  ==========
 Part                         Power (mW)
 ===========================  ==========
-Total                        27.64
-Internal                     19.07
-Switching                    8.45
+Total                        27.53
+Internal                     19.01
+Switching                    8.40
 Leakage                      0.121
-Clock network                6.09
-Registers                    14.47
-Combinational logic          5.62
+Clock network                5.92
+Registers                    14.57
+Combinational logic          5.58
 SRAMs                        1.46
 ===========================  ==========
 
-The decap cells of L9 leak 0.11 mW, which the leakage and combinational
-logic rows include, and the 924 spare cells 0.2 uW. Against L8 (27.04 mW),
-the clock network takes 0.57 mW more, since L9's clock trees have 647 more
-buffers (runs/release_1_2.rst, section 4.2). The activity comes from a simulation without cell
-delays, so glitch power is left out.
+The decap cells of L15 leak 0.11 mW, which the leakage and combinational
+logic rows include, and the 994 spare cells 0.17 uW (instance powers of
+SO18). The activity comes from a simulation without cell delays, so glitch
+power is left out.
 
 9 Resets
 ========
@@ -454,7 +452,7 @@ each reset on the other domains is given in the interface specification,
 section 4.6.
 
 The project's four-state reset check starts the RTL and the routed netlist of
-L9 from unknown state and finds all 23 control outputs (the twelve TMDS
+L15 from unknown state and finds all 23 control outputs (the twelve TMDS
 characters, the PLL word and toggle, byp_out_valid and the eight scan
 outputs) known after every reset. byp_out_data has no reset and is known
 from the first word on.
@@ -466,30 +464,30 @@ The block has full scan in eight chains, stitched by placement. The tester
 shifts them in mode shift, with test_mode and scan_en at 1 and all three
 clock pins driven at 40 ns (25 MHz). Each chain holds the registers of one
 domain only and shifts on that domain's clock pin, so no chain crosses a
-domain. scan_en also opens all 173 clock gates. The chains are given in the
-table below (scan report of L9, and the scan shift run on its routed
+domain. scan_en also opens all 174 clock gates. The chains are given in the
+table below (scan report of L15, and the scan shift run on its routed
 netlist).
 
 =====  ========================  ========  =========
 Chain  Ports                     Clock     Registers
 =====  ========================  ========  =========
-0      scan_in[0], scan_out[0]   link_clk  1,289
-1      scan_in[1], scan_out[1]   link_clk  1,289
-2      scan_in[2], scan_out[2]   link_clk  1,290
-3      scan_in[3], scan_out[3]   link_clk  1,289
-4      scan_in[4], scan_out[4]   link_clk  1,290
-5      scan_in[5], scan_out[5]   pix_clk   1,124
-6      scan_in[6], scan_out[6]   pix_clk   1,124
+0      scan_in[0], scan_out[0]   link_clk  1,333
+1      scan_in[1], scan_out[1]   link_clk  1,333
+2      scan_in[2], scan_out[2]   link_clk  1,333
+3      scan_in[3], scan_out[3]   link_clk  1,333
+4      scan_in[4], scan_out[4]   link_clk  1,333
+5      scan_in[5], scan_out[5]   pix_clk   1,133
+6      scan_in[6], scan_out[6]   pix_clk   1,134
 7      scan_in[7], scan_out[7]   byp_clk   244
 =====  ========================  ========  =========
 
-All 8,939 registers are on the chains and no chain inverts. The 66 spare
+All 9,176 registers are on the chains and no chain inverts. The 71 spare
 flops are on no chain, with their scan enable and clock tied low. A full load takes
-1,290 shift cycles, or 51.60 us at 25 MHz. The scan ports are budgeted a fifth
+1,333 shift cycles, or 53.32 us at 25 MHz. The scan ports are budgeted a fifth
 of their clock's period at each end, 8 ns in shift. The scan shift simulation
-shifted a pattern through all eight chains of the routed netlist of L9 and
-passed. In SO9 mode shift met setup with 5.979 ns of slack (slow corner) and
-hold with 0.066 ns (fast corner).
+shifted a pattern through all eight chains of the routed netlist of L15 and
+passed. In SO18 mode shift met setup with 6.869 ns of slack (slow corner) and
+hold with 0.029 ns (fast corner).
 
 The SRAMs are not on the chains, and their BIST ports are tied off inside
 their wrapper, so the block offers no memory test.
@@ -522,41 +520,40 @@ flop used in a fix takes its domain's clock from the nearest leaf net of the
 tree and its reset from the domain's reset net, and it stays off the scan
 chains unless the fix also restitches one.
 
-The inventory below is that of layout L9, from the spare check of its final
+The inventory below is that of layout L15, from the spare check of its final
 database (make spare-check); runs/spare_inventory.txt lists every module
 with its centre and region.
 
 ==========  ================  ==========  =====
 Kind        Master            Per module  Total
 ==========  ================  ==========  =====
-nand2       sg13g2_nand2_1    2           132
-nor2        sg13g2_nor2_1     2           132
-inv         sg13g2_inv_1      2           132
-a21oi       sg13g2_a21oi_1    1           66
-mux2        sg13g2_mux2_2     1           66
-xor2        sg13g2_xor2_1     1           66
-buf         sg13g2_buf_4      1           66
-sdfrbpq     sg13g2_sdfrbpq_1  1           66
-tiehi       sg13g2_tiehi      1           66
-tielo       sg13g2_tielo      2           132
-All                           14          924
+nand2       sg13g2_nand2_1    2           142
+nor2        sg13g2_nor2_1     2           142
+inv         sg13g2_inv_1      2           142
+a21oi       sg13g2_a21oi_1    1           71
+mux2        sg13g2_mux2_2     1           71
+xor2        sg13g2_xor2_1     1           71
+buf         sg13g2_buf_4      1           71
+sdfrbpq     sg13g2_sdfrbpq_1  1           71
+tiehi       sg13g2_tiehi      1           71
+tielo       sg13g2_tielo      2           142
+All                           14          994
 ==========  ================  ==========  =====
 
 =========================  ===========  ===========  ===========  ==================
 Region                     link_clk     pix_clk      byp_clk      Names
 =========================  ===========  ===========  ===========  ==================
-North band                 23           0            1            spare_link_*,
-                                                                  spare_byp_02
-Centre and row channels    13           4            0            spare_link_*,
+North band                 26           0            0            spare_link_*
+Centre and row channels    15           4            0            spare_link_*,
                                                                   spare_pix_*
-South band                 8            15           0            spare_link_*,
+South band                 7            17           0            spare_link_*,
                                                                   spare_pix_*
 Bypass corridor            0            0            2            spare_byp_00, 01
 =========================  ===========  ===========  ===========  ==================
 
 Largest distance from a register to the nearest module of its clock, on the
-routed and filled database: 189.5 um for link_clk, 180.1 um for pix_clk and
-167.3 um for byp_clk (at most 200 um). Two pixel modules stand in the
+routed and filled database: 180.3 um for link_clk, 179.5 um for pix_clk and
+163.5 um for byp_clk (at most 200 um). Two pixel modules stand in the
 read-register fences of the centre channel, and the two bypass modules of
 the corridor in the bypass stage regions.
 
@@ -567,11 +564,10 @@ Release 1.3's level is release 1.2's function with a change of the deskew
 lock rule, laid out on all layers from its own synthesis of the changed RTL,
 in release 1.2's outline and with release 1.2's flow settings (block
 specification, section 13). Sections 2 to 11 hold for it as written for
-release 1.2, except what this section gives. The figures in this section
-come from SO11, the whole sign-off run with --record on layout L10, which
-holds release 1.3's function made in metal alone on L9; release 1.3's
-release run R6 (commit 96e045e) rebuilt L10 byte for byte from a clean
-checkout and gave the same figures.
+release 1.2, except what this section gives. The level's layout is L16,
+and the figures in this section come from SO19, the whole sign-off run with
+--record on L16, or from the files that L16 wrote (build/eco/final/). SO19
+passed all 31 checks of the design and the layout.
 
 Function. Lock is lost at the second unmatched alignment marker with no
 matched pair between them, where release 1.2 lost it at the first, so a
@@ -595,38 +591,65 @@ models are committed under views/eco/, and the level's whole sign-off run
 holds them to the ones just built. `make eco-model-check` holds the models
 to the netlist and to that run as in section 2.
 
-Timing models. The port arcs move by at most 0.037 ns against release 1.2's
-models, most of that on the link_clk insertion (max_clock_tree_path) and the
-scan_in[2] constraints. The link_clk minimum period of the slow model rises
-from 6.764 to 7.961 ns, since the new lock logic is the block's worst link
-path, with 0.375 ns of setup slack against L9's 1.569 ns. That path lies
-inside the block, so the chip's own timing is not affected by it. The table
-below gives the main figures.
+Clocks. The trees are built as in section 5, but the level's own placement
+gives them other insertion delays. The table below gives the project's
+clock check on L16's routed database and the sign-off mean arrival at the
+registers, which is the reference of the port budgets, in ns.
+
+========  ======  ======  ========  ======  =============
+Clock     Corner  Latest  Earliest  Skew    Mean (SO19)
+========  ======  ======  ========  ======  =============
+link_clk  slow    1.649   1.202     0.448   1.610
+link_clk  typ     1.063   0.776     0.287   1.037
+link_clk  fast    0.721   0.532     0.189   0.708
+pix_clk   slow    1.396   1.132     0.264   1.369
+pix_clk   typ     0.894   0.736     0.157   0.877
+pix_clk   fast    0.602   0.500     0.102   0.596
+byp_clk   slow    1.494   1.423     0.071   1.489
+byp_clk   typ     0.963   0.900     0.063   0.939
+byp_clk   fast    0.652   0.606     0.046   0.625
+========  ======  ======  ========  ======  =============
+
+At the slow corner link_clk arrives 0.036 ns and byp_clk 0.159 ns later
+than in L15, and pix_clk 0.194 ns earlier, so the chip balances its clock
+sources to the level with these figures. Every mean lies between the clock
+check's earliest and latest arrivals.
+
+Timing models. The link_clk minimum period of the slow model is 6.659 ns,
+against 6.171 ns in release 1.2's model. The level's worst setup path at the
+slow corner lies inside the link layer, with 1.676 ns of slack, so the
+chip's own timing is not affected by it. The table below gives the main
+figures.
 
 ====================================  ==============  ==============
-Figure                                L9 (SO9)        L10 (SO11)
+Figure                                L15 (SO18)      L16 (SO19)
 ====================================  ==============  ==============
-Setup slack, slow, func               1.569 ns        0.375 ns
-Hold slack, fast                      0.066 ns        0.062 ns
-Power at the workload                 27.64 mW        27.66 mW
-Registers on the scan chains          8,939           8,940
+Setup slack, slow, func               1.967 ns        1.676 ns
+Hold slack, fast                      0.029 ns        0.063 ns
+Power at the workload                 27.53 mW        27.62 mW
+Registers on the scan chains          9,176           9,177
 ====================================  ==============  ==============
+
+Supplies. The supply straps are those of section 3.2. Static IR drop at the
+workload is 5.12 mV (0.43%) on VDD and 5.18 mV (0.43%) on VSS.
 
 Scan and spares. The strike register is a scan flop like any other, stitched
-into a link_clk chain by placement. The level carries its own spare modules,
-placed as in section 11, and uses none of them.
+into a link_clk chain by placement, which makes chain 4 1,334 registers long
+and a full load 1,334 shift cycles. The level carries its own spare modules,
+74 of the mix of section 11 (48 link, 22 pixel and 4 bypass modules, 1,036
+cells), placed as in section 11 with every register within 188.1 um of a
+module of its own clock, and uses none of them.
 
 13 Compact derivative (release 1.4)
 ===================================
 
-Release 1.4 adds layout L11, the compact derivative mhb_core_compact: the
-function of release 1.3 laid out anew in a die 25% smaller. Its ports,
+Release 1.4 adds the compact derivative mhb_core_compact: the function of
+release 1.3 laid out anew in a die 25% smaller, as layout L17. Its ports,
 clocks, resets, modes, port budgets, scan chains and power supply pins are
-those of sections 4 to 10, and this section gives what differs for the
-chip. The figures come from SO14, the derivative's whole sign-off run with
---record; release 1.4's release run R7 (commit a7bdb63) rebuilt L11 byte
-for byte from a clean checkout and gave the same figures
-(runs/release_1_4.rst).
+those of sections 4 to 10 and 12, and this section gives what differs for
+the chip. The figures come from SO20, the derivative's whole sign-off run
+with --record on L17, which passed all 31 checks, or from the files that
+L17 wrote (build/compact/final/).
 
 Outline. The die is 1,549.44 by 1,935.36 um (2,998,724 um2), with its
 origin at the lower-left corner, and the core 1,529.28 by 1,912.68 um. The
@@ -661,66 +684,67 @@ Supplies and layers. The TopMetal1 supply straps keep their width of 2.20 um
 and pitch of 75.60 um and run from y = 11.12 to 1,924.24 um: 21 VDD straps
 centred from x = 23.68 to 1,535.68 um and 20 VSS straps from 61.48 to
 1,497.88 um. The reserved Metal5 tracks, the routing layers and TopMetal2's
-freedom are those of section 3. Static IR drop at the workload is 0.40% on
-VDD and 0.35% on VSS.
+freedom are those of section 3. Static IR drop at the workload is 0.31%
+(3.69 mV) on VDD and 0.30% (3.58 mV) on VSS.
 
 Clocks. The trees are built for the column: link_clk and pix_clk enter
-200 um east of it. The table below gives the project's clock check on L11's
+200 um east of it. The table below gives the project's clock check on L17's
 routed database and the sign-off mean arrival at the registers, which is
 the reference of the port budgets, in ns.
 
 ========  ======  ======  ========  ======  =============
-Clock     Corner  Latest  Earliest  Skew    Mean (SO14)
+Clock     Corner  Latest  Earliest  Skew    Mean (SO20)
 ========  ======  ======  ========  ======  =============
-link_clk  slow    1.616   1.246     0.371   1.586
-link_clk  typ     1.041   0.797     0.244   1.014
-link_clk  fast    0.703   0.537     0.166   0.688
-pix_clk   slow    1.383   1.081     0.303   1.359
-pix_clk   typ     0.893   0.697     0.196   0.861
-pix_clk   fast    0.598   0.467     0.131   0.570
-byp_clk   slow    1.239   1.159     0.079   1.265
-byp_clk   typ     0.796   0.745     0.050   0.796
-byp_clk   fast    0.540   0.510     0.030   0.534
+link_clk  slow    1.537   1.138     0.399   1.508
+link_clk  typ     0.988   0.731     0.256   0.963
+link_clk  fast    0.669   0.492     0.177   0.650
+pix_clk   slow    1.521   1.144     0.377   1.508
+pix_clk   typ     0.976   0.740     0.236   0.960
+pix_clk   fast    0.651   0.497     0.153   0.642
+byp_clk   slow    1.401   1.306     0.095   1.420
+byp_clk   typ     0.896   0.838     0.058   0.910
+byp_clk   fast    0.615   0.560     0.055   0.618
 ========  ======  ======  ========  ======  =============
 
-The mean arrivals are 0.05 to 0.31 ns shorter than the full-size block's
-at the slow corner (1.635, 1.671 and 1.404 ns in SO9), so the chip balances
-its clock sources to the derivative with these figures. The byp_clk
-mean at the slow corner lies 0.026 ns above the clock check's latest, as
-pix_clk's did in L9; the two use different extractions (section 5).
+At the slow corner link_clk arrives 0.102 ns and byp_clk 0.069 ns earlier
+than in L16, the full-size layout of the same function, and pix_clk
+0.139 ns later, so the chip balances its clock sources to the derivative
+with these figures. The byp_clk means lie 0.019, 0.014 and 0.003 ns above
+the clock check's latest at the slow, typical and fast corners, because the
+two use different extractions (section 5).
 
 Timing models. The derivative's abstract and models are in views/compact/,
-written as those of section 2 and held to the netlist and to SO14 by the
+written as those of section 2 and held to the netlist and to SO20 by the
 model check at all five modes and corners. The table below compares the
-main figures with L10's.
+main figures with L16's.
 
 ====================================  ==============  ==============
-Figure                                L10 (SO11)      L11 (SO14)
+Figure                                L16 (SO19)      L17 (SO20)
 ====================================  ==============  ==============
-Setup slack, slow, func               0.375 ns        1.848 ns
-Hold slack, fast                      0.062 ns        0.067 ns
-Power at the workload                 27.66 mW        26.88 mW
-Registers on the scan chains          8,940           8,940
+Setup slack, slow, func               1.676 ns        1.801 ns
+Hold slack, fast                      0.063 ns        0.086 ns
+Power at the workload                 27.62 mW        27.34 mW
+Registers on the scan chains          9,177           9,177
 ====================================  ==============  ==============
 
-Spares. L11 has its own spare modules, 69 of the mix of section 11 (44
-link, 22 pixel, 3 bypass, 966 cells), put in after detailed placement, with
-every register within 200 um of a module of its own clock. None is used.
-A fix in metal on L11 would be made on them.
+Spares. L17 has its own spare modules, 67 of the mix of section 11 (43
+link, 21 pixel, 3 bypass, 938 cells), put in after detailed placement, with
+every register within 181.5 um of a module of its own clock. None is used.
+A fix in metal on L17 would be made on them.
 
 14 Single-port derivative (release 1.5)
 =======================================
 
-Release 1.5 adds layout L14, the single-port derivative mhb_core_sp:
+Release 1.5 adds the single-port derivative mhb_core_sp, laid out as L18:
 release 1.3's function with the line buffer in three single-port SRAMs on
 link_clk, in a die of at most 2,600,000 um2. Its ports, clocks, resets,
 modes, port budgets, scan chains and power supply pins are those of
 sections 4 to 10, and this section gives what differs for the chip. The
-figures come from SO16 and SO17, the derivative's whole sign-off runs on
-L14; the release run R8 rebuilt L14 from a clean checkout
-(runs/release_1_5.rst). The derivative is not signed off: its mutant catch
-misses release 1.3's bar by one mutant (signoff/pending), and every other
-check passes.
+figures come from SO21, the derivative's whole sign-off run with --record
+on L18, or from the files that L18 wrote (build/sp/final/). The derivative
+is not signed off. Its mutant catch, 28 of 30 in SO21, misses release 1.3's
+bar of 29 by one mutant (signoff/pending), and the other 30 checks pass,
+with 99.24% of lines and 98.37% of branches covered.
 
 Behaviour at the ports. The TMDS characters are those of release 1.3 ten
 pixel clocks later, the writer sees free space up to 13 pixel clocks later
@@ -741,7 +765,7 @@ abstract holds it to release 1.2's abstract pin by pin. The table below
 gives the groups along the north and south edges, in microns of the die.
 
 ================================  =====  ==========================  ==========================
-Pins                              Edge   L11 (x, um)                 L14 (x, um)
+Pins                              Edge   L17 (x, um)                 L18 (x, um)
 ================================  =====  ==========================  ==========================
 ecbus_data, ecbus_k, ecbus_valid  north  700.80 to 744.00            855.36 to 898.56
 lane0_word                        north  754.08 to 895.20            908.64 to 1,049.76
@@ -760,50 +784,57 @@ y = 742.14 to 792.54 um, under the macro column.
 
 Supplies and layers. The TopMetal1 supply straps keep their width of 2.20 um
 and pitch of 75.60 um and run from y = 11.12 to 1,791.94 um: 19 VDD straps
-centred from x = 22.58 to 1,384.48 um and 19 VSS straps from 60.38 to
+centred from x = 23.68 to 1,384.48 um and 19 VSS straps from 61.48 to
 1,422.28 um. The reserved Metal5 tracks, the routing layers and TopMetal2's
-freedom are those of section 3. Static IR drop at the workload is 1.03% of
-the supply at most (SO16).
+freedom are those of section 3. Static IR drop at the workload is 0.84%
+(10.12 mV) on VDD and 0.75% (9.05 mV) on VSS.
 
-Clocks. The table below gives the project's clock check on L14's routed
+Clocks. The table below gives the project's clock check on L18's routed
 database and the sign-off mean arrival at the registers, which is the
 reference of the port budgets, in ns.
 
 ========  ======  ======  ========  ======  =============
-Clock     Corner  Latest  Earliest  Skew    Mean (SO16)
+Clock     Corner  Latest  Earliest  Skew    Mean (SO21)
 ========  ======  ======  ========  ======  =============
-link_clk  slow    1.788   1.381     0.407   1.775
-link_clk  typ     1.150   0.892     0.258   1.116
-link_clk  fast    0.774   0.598     0.176   0.739
-pix_clk   slow    1.335   1.047     0.288   1.283
-pix_clk   typ     0.855   0.666     0.190   0.814
-pix_clk   fast    0.576   0.441     0.135   0.546
-byp_clk   slow    1.280   1.203     0.077   1.306
-byp_clk   typ     0.821   0.773     0.048   0.826
-byp_clk   fast    0.552   0.529     0.023   0.550
+link_clk  slow    1.871   1.553     0.318   1.814
+link_clk  typ     1.194   0.986     0.208   1.137
+link_clk  fast    0.798   0.658     0.140   0.755
+pix_clk   slow    1.198   0.894     0.304   1.122
+pix_clk   typ     0.772   0.571     0.201   0.724
+pix_clk   fast    0.519   0.385     0.134   0.498
+byp_clk   slow    1.055   0.922     0.133   1.100
+byp_clk   typ     0.687   0.595     0.092   0.713
+byp_clk   fast    0.472   0.407     0.065   0.489
 ========  ======  ======  ========  ======  =============
 
-The chip balances its clock sources to the derivative with these figures:
-link_clk arrives 0.19 ns later than in L11 at the slow corner, and pix_clk
-0.08 ns earlier.
+The chip balances its clock sources to the derivative with these figures.
+At the slow corner link_clk arrives 0.306 ns later than in L17, and pix_clk
+0.386 ns and byp_clk 0.320 ns earlier. As in L17, the byp_clk means lie
+above the clock check's latest, by 0.045 ns at the slow corner.
 
 Timing models. The derivative's abstract and models are in views/sp/,
-written as those of section 2 and held to the netlist and to SO16 by the
+written as those of section 2 and held to the netlist and to SO21 by the
 model check at all five modes and corners. The table below compares the
-main figures with L11's.
+main figures with L17's.
 
 ====================================  ==============  ==============
-Figure                                L11 (SO14)      L14 (SO16)
+Figure                                L17 (SO20)      L18 (SO21)
 ====================================  ==============  ==============
-Setup slack, slow, func               1.848 ns        0.794 ns
-Hold slack, fast                      0.067 ns        0.061 ns
-Power at the workload                 26.88 mW        31.31 mW
-Registers on the scan chains          8,940           12,173
+Setup slack, slow, func               1.801 ns        0.813 ns
+Hold slack, fast                      0.086 ns        0.093 ns
+Power at the workload                 27.34 mW        31.24 mW
+Registers on the scan chains          9,177           12,410
+Utilization at placement              65.4%           67.9%
 ====================================  ==============  ==============
 
-Spares. L14 has its own spare modules, 84 of the mix of section 11 (54
-link, 27 pixel, 3 bypass, 1,176 cells), put in after detailed placement,
-with every register within 200 um of a module of its own clock. None is
+The worst setup path at the slow corner runs from u_lb_mem_2's read data
+into the port engine's read register, inside the block. The utilization is
+that of the floorplan check on the placed design, by the definition of the
+block specification, section 9.
+
+Spares. L18 has its own spare modules, 86 of the mix of section 11 (53
+link, 30 pixel, 3 bypass, 1,204 cells), put in after detailed placement,
+with every register within 182.5 um of a module of its own clock. None is
 used.
 
 Density. The kit's density deck on L14's GDS (run D6) finds global Metal2
@@ -818,13 +849,14 @@ open:
 
 - The kit's extra DRC rules and density are not part of `make signoff` or
   of a whole sign-off run, which ran 590 rules of the deck with no marker
-  in SO9. They ran on L9's GDS in run D3 (`make drc-extra`) and on L10's in
-  run D4 (`make eco-drc-extra`), each of which found no marker but those of
-  Metal5 and TopMetal2 density (section 3.4, and the
-  run record runs/release_1_2.rst). On L11's GDS (run D5) Metal2 density
-  also misses, at 33.15%, and on L14's (run D6) Metal2 at 29.35% and Metal3
-  at 32.03% (runs/drc_density_l11.txt, runs/drc_density_l14.txt). This item
-  lists what stays with the chip: the density of those layers.
+  in each of SO18 to SO21. They ran on L9's GDS in run D3 (`make
+  drc-extra`) and on L10's in run D4 (`make eco-drc-extra`), each of which
+  found no marker but those of Metal5 and TopMetal2 density (section 3.4,
+  and the run record runs/release_1_2.rst). On L11's GDS (run D5) Metal2
+  density also misses, at 33.15%, and on L14's (run D6) Metal2 at 29.35%
+  and Metal3 at 32.03% (runs/drc_density_l11.txt,
+  runs/drc_density_l14.txt). They have not been run on L15 to L18. This
+  item lists what stays with the chip: the density of those layers.
 - Fill in the timing. The sign-off extraction does not see the metal fill,
   since a sign-off run on L5 gave the same slacks and clock arrivals as one
   on L4 without fill. The coupling of the fill to the signal wires is
@@ -833,8 +865,9 @@ open:
 - Signal integrity. Timing has no crosstalk delay, and no noise or glitch
   analysis was run.
 - Electromigration. No current, in the signal wires or in the grid, was
-  compared with the kit's limits. The static IR run of SO9 reported at most
-  98 uA in one segment of either grid.
+  compared with the kit's limits. The static IR run of SO18 reported at most
+  108 uA in one segment of either grid, and that of SO21 at most 294 uA
+  (L18).
 - Dynamic IR drop. Only the static drop at the workload's average current was
   analysed.
 - Antennas of the chip's wires into the block's pins. The block's own nets
@@ -843,6 +876,6 @@ open:
 - Capture and test generation. Only mode shift was timed for test. No capture
   mode (test_mode 1, scan_en 0) was timed, the crossings were not searched in
   mode shift, and no test patterns or fault coverage were produced.
-- Extraction corners. The kit's extraction rules are nominal only, so in SO9
-  the slow and fast corners take the nominal capacitance scaled by 1.12 and
-  0.88.
+- Extraction corners. The kit's extraction rules are nominal only, so in
+  SO18 to SO21 the slow and fast corners take the nominal capacitance scaled
+  by 1.12 and 0.88.
