@@ -285,7 +285,8 @@ The RTL was frozen at commit 4e80886, the last change to rtl/. Its netlist
 has 0.77 mm2 of cells with scan flops, and the tie cells and repair buffers
 of placement add 7.5%, so the frozen outline is a core of 1,772.16 by
 2,215.08 um and a die of 1,792.32 by 2,237.76 um (4.011 mm2). The floorplan
-check measures 48.0% utilization at placement on it.
+check measures 49.2% utilization at placement on layout L15, the layout of
+release 1.2 (0.88 mm2 of cells with the spare modules).
 
 The macros' signal pins all lie on the bottom edge, on Metal2. They are used
 in R0 or MX only, in two columns: the west column flush with the core's west
@@ -366,24 +367,24 @@ registers, and so from the domain's logic. A trial insertion on the placement
 of release 1.1, before any layout, needed 39 link, 18 pixel and 3 bypass
 modules (60, or 840 cells) with the modules aimed 10 um inside the distance;
 in layout that left one register 201.3 um from its module after
-legalization, so the modules are aimed 20 um inside. Layout L9 has 44 link,
-19 pixel and 3 bypass modules: 66 modules, 924 cells, 3.1% of the 29,513
-logic cells (726 gates and flops without the ties, 2.5%). The distance rule
+legalization, so the modules are aimed 20 um inside. Layout L15 has 48 link,
+21 pixel and 2 bypass modules: 71 modules, 994 cells, 3.4% of the 29,465
+logic cells (781 gates and flops without the ties, 2.7%). The distance rule
 needs this count, a little above 3% with the ties, and the rule is kept.
-Largest distance in L9: 189.5 um (link), 180.1 um (pixel), 167.3 um (bypass),
-after routing and fill.
+Largest distance in L15: 180.3 um (link), 179.5 um (pixel), 163.5 um
+(bypass), after routing and fill.
 
 =========================  =========  ========  ========
 Region                     link_clk   pix_clk   byp_clk
 =========================  =========  ========  ========
-North band                 23         0         1
-Centre and row channels    13         4         0
-South band                 8          15        0
+North band                 26         0         0
+Centre and row channels    15         4         0
+South band                 7          17        0
 Bypass corridor            0          0         2
 =========================  =========  ========  ========
 
-The north band's bypass module sits at the west edge beside the bypass reset
-synchronizer. The link modules of the south band cover link registers that
+The two bypass modules stand in the corridor's stage regions, one at each
+end. The link modules of the south band cover link registers that
 placement put there beside the pixel logic that reads them, most of them in
 the register file and the configuration transfer unit.
 
@@ -399,12 +400,17 @@ dont_touch. The spare flop is not dont_touch, since the tree builder stops on
 a dont_touch flop, and it is on no scan chain and no clock tree: it is put in
 after the chains are stitched and its clock pin is tied.
 
-Placement. flow/spare_cells.tcl puts the modules in after global placement.
-It finds each domain's registers by clock query, counts them in 10 um buckets,
-and covers them greedily with modules centred on buckets that hold registers
-of the domain, 20 um inside the distance for legalization. A module whose centre falls in a
-placement region (the bypass stages, the read-register fences) joins that
-region. Legalization then places the spares with the rest. The padding rule
+Placement. The modules go in after detailed placement, once every register
+stands in its row (flow/spare_cells_legal.tcl). Global placement leaves some
+cells near the west-edge pins over the macros, and legalization moves them
+up to 230 um into the nearest free rows, so modules put down at their
+earlier places could miss them. The placed cells are locked, and
+flow/spare_cells.tcl finds each domain's registers by clock query, counts
+them in 10 um buckets, and covers them greedily with modules centred on
+buckets that hold registers of the domain, 20 um inside the distance for
+legalization. A module whose centre falls in a placement region (the bypass
+stages, the read-register fences) joins that region. Detailed placement
+then legalizes the spares alone, and the other cells are released. The padding rule
 of section 10 applies by master, so the spare flop, the only spare with five
 or more signal pins, gets its site on each side, and the project's rule check
 counts the padded spares.
@@ -472,8 +478,8 @@ a state, or a character that is not idle. The character pipelines of the
 lane receivers, the deskew unit and the link layer load only when the
 incoming or the held word carries other characters than COM (in the link
 layer, COM, AM or errored ones), so through blanking they hold their last
-idle word, which equals the word they would load. The routed block has 173 clock
-gates.
+idle word, which equals the word they would load. The routed block has 174 clock
+gates (L15).
 
 The block has full scan in eight chains, stitched by placement after global
 placement. Chains 0 to 4 hold link_clk flops, chains 5 and 6 pix_clk flops
@@ -528,8 +534,8 @@ Outline. At width to height 1:1.25, a die of 3,000,000 um2 is at most
 1,912.68 um, and with the margins of the full-size block (10.08 um at the
 sides, 11.34 um at the top and bottom) the die is 1,549.44 by 1,935.36 um,
 or 2,998,724 um2 at 1:1.249. The cells as placed with the spare modules
-take 0.84 mm2 and the macros 1.05 mm2, so utilization by the definition of
-section 9 is 64.8% (floorplan check on the placed design).
+take 0.86 mm2 and the macros 1.05 mm2, so utilization by the definition of
+section 9 is 65.4% (floorplan check on the placed design of layout L17).
 
 Macro column. Two columns of macros and the bypass corridor would take
 1,471 um of the 1,529 um core width and leave no centre channel, so the
@@ -597,11 +603,9 @@ byp_out_valid, byp_out_data       south              1,431.84 to 1,547.04
 
 Spare modules. Global placement leaves some cells that connect to the
 west-edge pins over the macro column, and legalization moves them up to
-230 um into the nearest free rows. Modules put down at their earlier places
-then missed two reset synchronizer registers by 64 and 299 um more than the
-200 um rule, so in the derivative the modules go in after detailed
-placement and only they are legalized again. The module mix, names, ties
-and the distance rule are those of section 9.
+230 um into the nearest free rows. The modules go in after detailed
+placement as in section 9, and only they are legalized again. The module
+mix, names, ties and the distance rule are those of section 9.
 
 Hold into the SRAMs. The full-size repair margin left 0.033 ns of hold at
 the fast corner into the packet buffer's address at sign-off, because the
@@ -609,7 +613,9 @@ long write nets of the column lose more of the margin to the extracted
 wires. The derivative's tree step therefore repairs hold into the SRAMs to
 0.15 ns of clock uncertainty at their clock pins (0.05 ns elsewhere), which
 adds 71 hold buffers. This is a setting of the flow alone; sign-off times
-the block with the constraints of section 8.
+the block with the constraints of section 8. On layout L17 the worst hold
+slack at the fast corner is 0.086 ns, into the packet buffer's write data
+(SO20).
 
 15 Single-port derivative
 =========================
@@ -763,8 +769,8 @@ At width to height 1:1.25, a die of 2,600,000 um2 is at most 1,442.2 um
 wide. The core is 2,962 sites by 471 rows, 1,421.76 by 1,780.38 um, and
 with the margins of the full-size block the die is 1,441.92 by 1,803.06 um,
 or 2,599,868 um2 at 1:1.250. The cells as placed with the spare modules take
-1.098 mm2 and the macros 0.601 mm2, so utilization by the definition of
-section 9 is 67.1% (floorplan check on layout L14's placed design), above
+1.118 mm2 and the macros 0.601 mm2, so utilization by the definition of
+section 9 is 67.9% (floorplan check on layout L18's placed design), above
 the 64% of the first estimate, which would need a core of about 2.67 mm2.
 
 The four macros stand in one column flush with the core's west edge and
@@ -801,7 +807,7 @@ at x = 670.08 um, over the middle of the pixel logic. The west-edge pins
 keep their two groups, the north one under the column.
 
 Other settings. The spare modules go in after detailed placement as in
-section 14, and hold into the SRAMs is repaired to 0.15 ns of clock
+section 9, and hold into the SRAMs is repaired to 0.15 ns of clock
 uncertainty at their clock pins, which took the port engine's write data
 into u_lb_mem_2 from 0.031 to 0.112 ns of hold at sign-off for 98 more hold
 buffers (layouts L12 and L13).
