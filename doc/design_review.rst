@@ -207,7 +207,7 @@ S3    a short link reset in mid-traffic empties the         high      the link r
       and the fixed take then pops an empty FIFO                      the return FIFO's pixel side; every pop is gated on   link_reset (1 ns); assertions
                                                                       a non-empty FIFO; up to D + 3 words are lost          take_late, ret_pop_empty
 S4    a read can wait for two writes (a lone even word's    low       D = 13; the worst round trip is counted in section    round_trip: worst 6 pixel       pass
-      masked write, then its partner's), so a D of 10 to              15.2 of the block specification                      clocks of 11 allowed, 49
+      masked write, then its partner's), so a D of 10 to              15.2 of the block specification                       clocks of 11 allowed, 49
       12 can take a word before it returns                                                                                  reads behind masked writes
 P1    requests wait behind every write, so the port serves  high      hits on the kept row and the holding register are     testbench runs workload,        pass
       0.5 requests per link clock where the reader needs              served beside a write; only a macro read waits        line_phase, worst_lag and
@@ -220,7 +220,7 @@ P3    while unlocked the read pointer runs past the         medium    a pending 
       marker at which the next read starts, so the first              too                                                   odd_lines, hold and
       words of that line are released before they are                                                                       short_reset_inflight
       requested (as in release 1.3)
-P4    a pixel reset clears the character delay, so the ten  low       stated (block specification, section 15.3;           pixel_reset (rule R3)           pass
+P4    a pixel reset clears the character delay, so the ten  low       stated (block specification, section 15.3;            pixel_reset (rule R3)           pass
       clocks of characters before it are not sent                     interface specification, section 7)
 P5    the FIFOs' entries, read across the domains, were     medium    constraints/mhb_core_sp.sdc bounds them by the        synthesis S7; sign-off          pass
       timed as synchronous paths (2.45 ns missed in                   crossing bound                                        crossings and slack
