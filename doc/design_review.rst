@@ -20,7 +20,7 @@ result in the last whole sign-off run. Bench runs are named by their plusargs
 ==============================
 
 The findings are listed in the table below, with what covers each and its
-result in the release run R4 (release 1.2, layout L9).
+result in SO18, the whole sign-off run on layout L15 (release 1.2).
 
 ====  ====================================================  ========  ====================================================  ==============================  ===========
 No.   Failing case                                          Severity  Fix                                                   Covered by                      Result
@@ -76,8 +76,8 @@ by test=config).
 
 The second read worked six cases through the plan. Each held for the plan as
 it then stood, and each fix below is in the interface specification. The
-table gives what covers each case and its result in the release run R4
-(release 1.2, layout L9).
+table gives what covers each case and its result in SO18, the whole
+sign-off run on layout L15 (release 1.2).
 
 ====  ====================================================  ========  ====================================================  ==============================  ===========
 No.   Failing case                                          Severity  Fix                                                   Covered by                      Result
@@ -107,13 +107,14 @@ S6    a pixel reset with the toggle already at 0 gives the  high      64 pixel c
 Release 1.3's change of the deskew lock rule and its making in metal alone
 were read for cases that could fail before any of it was written. The rule
 is in the interface specification, section 2.3. The table gives each case,
-what covers it and its result in SO11, the ECO's whole sign-off run on
-layout L10, and in R6, the release run of release 1.3, which rebuilt L9 and
-L10 from a clean checkout and signed off both. The bench runs are those of
-the ECO's patched testbench. Release 1.3's level is laid out on all layers
-from its own synthesis of the patched RTL (block specification, section
-13), so cases E9, E11 and E12, which concern the change in metal alone on
-L9, do not arise in its build.
+what covers it and its result in SO19, the whole sign-off run on layout L16,
+release 1.3's level. The bench runs are those of the ECO's patched
+testbench, and the planted faults named in the table are those of the ECO's
+own bench (eco/README.rst), which SO19 does not run. Release 1.3's level is
+laid out on all layers from its own synthesis of the patched RTL (block
+specification, section 13), so cases E9, E11 and E12, which concern the
+change in metal alone on L9, do not arise in its build, and SO19's frozen
+check has nothing to compare.
 
 ====  ====================================================  ========  ====================================================  ==============================  ===========
 No.   Failing case                                          Severity  Fix or outcome                                        Covered by                      Result
@@ -136,15 +137,15 @@ E7    a link reset or a new gain leaves the count at one    medium    the count 
                                                                       so at every gain, and the link reset clears it
 E8    an island packet whose header meets a stopped link    low       stated: dropped whole (interface specification,       test=islands; kills mutant 106  pass
       side and ends after it runs again (mutant 106)                  section 2.4)
-E9    an ECO script in flow/eco/ runs inside the base       high      the ECO's scripts stay in eco/ and L10 is a flow      frozen check of the ECO's       pass
+E9    an ECO script in flow/eco/ runs inside the base       high      the ECO's scripts stay in eco/ and L10 is a flow      frozen check of the ECO's       n/a
       build, so the frozen check compares L10 with itself             variant of its own, started from L9's database        sign-off against L9's DEF;
                                                                                                                             L9's DEF rebuilt byte for byte
 E10   an RTL change in place leaves release 1.2             high      the RTL and test changes are patches that make        release 1.2's sign-off in       pass
       unbuildable from this commit and unsigned                       applies to a copy                                     make signoff; lock check
-E11   incremental routing moves untouched wires and clock   high      the patched nets are routed with every other net      frozen check over every         pass
+E11   incremental routing moves untouched wires and clock   high      the patched nets are routed with every other net      frozen check over every         n/a
       trunks                                                          held and spliced in; twelve nets over a used          routing and supply layer, with
                                                                       spare's output pin are named                          the nets named; rules check
-E12   the new logic spread over distant spares misses       high      the slot chain is packed into the two nearest         slack check of the ECO's        pass
+E12   the new logic spread over distant spares misses       high      the slot chain is packed into the two nearest         slack check of the ECO's        n/a
       setup                                                           modules, with their buf_4 on the long hops            sign-off
 ====  ====================================================  ========  ====================================================  ==============================  ===========
 
@@ -154,15 +155,15 @@ E12   the new logic spread over distant spares misses       high      the slot c
 The plan of the compact derivative (block specification, section 14) was
 read for cases that could fail before its floorplan was built, and the
 first layouts added C4 to C6. The table gives each case, what covers it and
-its result on layout L11, in SO14, the derivative's whole sign-off run, and
-in the own checks of runs/release_1_4.rst section 5. R7, the release run of
-release 1.4, rebuilt L11 byte for byte and gave the same results.
+its result on layout L17, in SO20, the derivative's whole sign-off run, and
+in the project's own checks made with it. C3 and C6 give the results of the
+named scratch builds G1 and CB1.
 
 ====  ====================================================  ========  ====================================================  ==============================  ===========
 No.   Failing case                                          Severity  Fix or outcome                                        Covered by                      Result
 ====  ====================================================  ========  ====================================================  ==============================  ===========
 C1    both clock trees span the whole macro column, up      high      clocks enter about 200 um east of the column; an      trial tree of CA1 and CB1,      pass
-      to 2.6 mm from a clock pin against about 1.93 mm in             arrangement goes to routing only with a trial tree    clock check of L11 at three
+      to 2.6 mm from a clock pin against about 1.93 mm in             arrangement goes to routing only with a trial tree    clock check of L17 at three
       L9, where link skew is already 0.48 of 0.6 ns                   within 2.4 ns and 0.5 ns                              corners
 C2    pix_rst_n and the ports of scan chains 5 and 6        medium    release 1.2's two west-edge groups are kept, at the   floorplan check (pin sides),    pass
       moved to the north-west, 1.8 mm from the pixel                  two ends of the column                                abstract check (pin order
@@ -188,7 +189,8 @@ was read for cases that could fail before its RTL was written, which gave
 S1 to S4. The derivative's first runs added P1 to P6. The table gives each
 case, what covers it and its result on the RTL of sp/ (make sp-compare and
 make sp-assert, tests/sp/README.rst and tests/sp/checker/README.rst), in the
-testbench's runs on that RTL, and on layout L13.
+testbench's runs on that RTL, and on layout L18 in SO21, the derivative's
+whole sign-off run.
 
 ====  ====================================================  ========  ====================================================  ==============================  ===========
 No.   Failing case                                          Severity  Fix or outcome                                        Covered by                      Result
@@ -227,10 +229,10 @@ P5    the FIFOs' entries, read across the domains, were     medium    constraint
       synthesis)
 P6    one late word would shift every later word by one     low       stated; the round trip is 6 of 11 clocks              round_trip, planted fault       listed
       slot until the next reset                                                                                             fifo_slow_crossing
-P7    the macros and FIFOs raise workload power to          high      the row write goes straight from the holding and      power check of SO15 and SO16    pass
-      31.754 mW on L13, over 31.7 mW                                  word registers, and the take's addresses stay in a    (31.306 mW on L14)
+P7    the macros and FIFOs raise workload power to          high      the row write goes straight from the holding and      power check of SO21             pass
+      31.754 mW on L13, over 31.7 mW                                  word registers, and the take's addresses stay in a    (31.24 mW on L18)
                                                                       ring
-P8    the new RTL changes the mutant draw, and two          medium    listed in signoff/pending; the four-state             mutants check of SO16;          miss
+P8    the new RTL changes the mutant draw, and two          medium    listed in signoff/pending; the four-state             mutants check of SO21;          miss
       survivors that change no output in the testbench's              comparison bench catches survivor 15                  planted fault
       runs stay undecided (28 of 30 against 29)                                                                             ring_index_without_reset
 ====  ====================================================  ========  ====================================================  ==============================  ===========
@@ -241,41 +243,31 @@ pair of a requested even word from the holding register rewrites that word
 with its own data, which the hold run shows 24 times, and no write changes a
 requested word.
 
-7 Results in the release run
-============================
+7 Results in the sign-off runs
+==============================
 
-R4 rebuilt layout L9 from a clean checkout of release 1.2 and ran the whole
-sign-off twice, once inside make signoff and once as a release run, with
-the results of the sign-off run SO9 on L9. A bench run passed in R4 when it
-passed on the RTL (the sign-off bench check) and on both the synthesized
-and the routed netlist, each from four start states (the gate-level check).
-The assertion in mhb_link_rx, that at most four pixels complete in one link
-clock, is evaluated in every bench run on the RTL, and a failing assertion
-stops the run. The workload measured 1,000 line-buffer words in 1,000 link
-clocks against the required 1,000. The testbench is that of release 1.0,
-unchanged.
+SO18 ran the whole sign-off on layout L15, release 1.2's level, and passed
+all 31 checks. A bench run passed in SO18 when it passed on the RTL (the
+sign-off bench check) and on both the synthesized and the routed netlist,
+each from four start states (the gate-level check). The assertion in
+mhb_link_rx, that at most four pixels complete in one link clock, is
+evaluated in every bench run on the RTL, and a failing assertion stops the
+run. The workload measured 1,000 line-buffer words in 1,000 link clocks
+against the required 1,000.
 
-The layout checks of R9 and R10 ran on R4's layout, which equals L9. The
-project's rule check on the routed DEF missed none of its four rules, with
-all 764 Metal1 rails reaching TopMetal1 and all 1,332 reserved Metal5 tracks
-empty, and the metal fill leaves Metal5 untouched. R4's grid check found
-every supply shape connected, and its LVS found no open and no short. The
-floorplan check on R4's placed DEF found both bypass stages fenced into the
-250 um ends of the corridor. In R4 the bypass ports met their budgets at
-every corner, and the worst of them is byp_out_data[106] with 2.320 ns of
-output setup slack at the slow corner.
+The layout checks of R9 and R10 ran on L15. The project's rule check on the
+routed DEF missed none of its four rules, with all 764 Metal1 rails reaching
+TopMetal1 and all 1,332 reserved Metal5 tracks empty, and the metal fill
+leaves Metal5 untouched. SO18's grid check found every supply shape
+connected, and its LVS found no open and no short. The floorplan check on
+L15's placed DEF found both bypass stages fenced into the 250 um ends of the
+corridor. In SO18 the bypass ports met their budgets at every corner, and
+the worst of them is byp_out_valid with 1.967 ns of output setup slack at
+the slow corner.
 
 R11 is covered by no check. The first synthesis record in runs/ gives the
 recalibrated estimates and the planned size corrected to 29,000 logic cells,
-and R4 counted 29,513 logic cells.
+and SO18 counted 29,465 logic cells.
 
-Release 1.0's release run R2 on layout L5 gave the same results for every
-finding (runs/release_1_0.rst), and release 1.1's release run R3 on layout
-L8 likewise (runs/release_1_1.rst). Release 1.3's release run R6 rebuilt L9
-equal to R4's and gave R4's results for every finding of sections 2 and 3
-on it, and SO11's results for every case of section 4 on L10
-(runs/release_1_3.rst section 7). L8 adds clock gates at the source and the
-other power changes of runs/power_recovery.rst to L5's design, and L9 adds
-the spare cells to L8's layout, with the same RTL. Release 1.4's release
-run R7 rebuilt L9 and L10 equal to R4's and R6's and gave their results
-again (runs/release_1_4.rst section 8).
+SO19 on L16 and SO20 on L17 passed all 31 checks. SO21 on L18 passed 30,
+and its mutants check stays open with 28 of 30 mutants caught (case P8).
