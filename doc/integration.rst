@@ -173,9 +173,9 @@ Metal5 and TopMetal2 get no fill. On Metal5 the reserved tracks, every
 smallest filler is 1 um wide. TopMetal2 belongs to the chip.
 
 Density and the kit's extra DRC rules were checked on the GDS of L9, which
-has release 1.2's outline, grid and fill rules, in run D3 (`make drc-extra`). D3 checked it with the
-kit's whole DRC deck, 862 rules with the extra rules, and with its density
-rules (build/signoff/mhb_core.drc_extra). The density of each layer over the
+has release 1.2's outline, grid and fill rules, in run D3 (`make
+drc-extra`). D3 checked it with the kit's whole DRC deck, 862 rules with the
+extra rules, and with its density rules (build/signoff/mhb_core.drc_extra). The density of each layer over the
 block is given in the table below (drc/density.log of D3).
 
 =========  ===========  =======  =============  ======
@@ -706,7 +706,7 @@ byp_clk   typ     0.896   0.838     0.058   0.910
 byp_clk   fast    0.615   0.560     0.055   0.618
 ========  ======  ======  ========  ======  =============
 
-At the slow corner link_clk arrives 0.102 ns and byp_clk 0.069 ns earlier
+At the slow corner link_clk arrives 0.101 ns and byp_clk 0.069 ns earlier
 than in L16, the full-size layout of the same function, and pix_clk
 0.139 ns later, so the chip balances its clock sources to the derivative
 with these figures. The byp_clk means lie 0.019, 0.014 and 0.003 ns above
@@ -787,7 +787,7 @@ and pitch of 75.60 um and run from y = 11.12 to 1,791.94 um: 19 VDD straps
 centred from x = 23.68 to 1,384.48 um and 19 VSS straps from 61.48 to
 1,422.28 um. The reserved Metal5 tracks, the routing layers and TopMetal2's
 freedom are those of section 3. Static IR drop at the workload is 0.84%
-(10.12 mV) on VDD and 0.75% (9.05 mV) on VSS.
+(10.12 mV) on VDD and 0.75% (9.04 mV) on VSS.
 
 Clocks. The table below gives the project's clock check on L18's routed
 database and the sign-off mean arrival at the registers, which is the
@@ -809,7 +809,7 @@ byp_clk   fast    0.472   0.407     0.065   0.489
 
 The chip balances its clock sources to the derivative with these figures.
 At the slow corner link_clk arrives 0.306 ns later than in L17, and pix_clk
-0.386 ns and byp_clk 0.320 ns earlier. As in L17, the byp_clk means lie
+0.385 ns and byp_clk 0.321 ns earlier. As in L17, the byp_clk means lie
 above the clock check's latest, by 0.045 ns at the slow corner.
 
 Timing models. The derivative's abstract and models are in views/sp/,
