@@ -110,7 +110,7 @@ is in the interface specification, section 2.3. The table gives each case,
 what covers it and its result in SO19, the whole sign-off run on layout L16,
 release 1.3's level. The bench runs are those of the ECO's patched
 testbench, and the planted faults named in the table are those of the ECO's
-own bench (eco/README.rst), which SO19 does not run. Release 1.3's level is
+own bench, which SO19 does not run. Release 1.3's level is
 laid out on all layers from its own synthesis of the patched RTL (block
 specification, section 13), so cases E9, E11 and E12, which concern the
 change in metal alone on L9, do not arise in its build, and SO19's frozen
