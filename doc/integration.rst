@@ -13,25 +13,22 @@ registers and protocols are defined in the interface specification, and its
 structure and budgets in the block specification. These notes give what the
 chip needs to place, connect, clock, power and test the block.
 
-These notes describe release 1.2, at the release commit given in the README,
-and section 12 gives what release 1.3 changes.
-Release 1.2 adds 71 spare modules in the base layers (section 11), so that a
-small fix after the masks are made changes only metal and via layers. Its
-RTL, ports, outline and unit floorplan are those of release 1.1, which
-lowered the power at the workload from release 1.0's 35.28 mW by clock gates
-at the source (174 in the routed netlist), buf_2 leaf buffers in the clock
-trees, no repairs kept from timing-driven placement and an ECO stage that
-routes again every clock trunk that reached a buffer pin on a long jog below
-the clock layers.
+These notes describe release 1.2's level at the release commit given in the
+README, and section 12 gives what release 1.3's level changes. The RTL
+carries release 1.1's clock gates at the source (174 in the routed netlist)
+and the mends of five functional faults listed in the README, and the
+block holds 71 spare modules in the base layers (section 11), so that a
+small fix after the masks are made changes only metal and via layers.
 
-The layout of release 1.2 is L15, which is release 1.1's flow with the
-spare modules put in after detailed placement, the three clock-trunk edits
-of the block specification, section 10, and repair to a capacitance margin
-of 20%. Unless a figure names another source, it comes from SO18, the whole
+The layout is L15: the flow with buf_2 leaf buffers in the clock trees, no
+repairs kept from timing-driven placement, the spare modules put in after
+detailed placement, the three clock-trunk edits of the block
+specification, section 10, and repair to a capacitance margin of 20%.
+Unless a figure names another source, it comes from SO18, the whole
 sign-off run on L15, or from the files that L15 wrote (build/final/). SO18
 passed all 31 checks of the design and the layout, and its faults check
 caught all twelve planted faults of the project's own checks. The release
-run of release 1.2 is given in the README.
+run is given in the README.
 
 2 Hand-off views
 ================
