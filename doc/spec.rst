@@ -281,12 +281,13 @@ utilization, fixed at RTL freeze. The plan's first estimate is 0.62 mm2 of
 cells and 1.05 mm2 of macros (7 x 685.49 x 219.77 um), so the core is about
 1,665 by 2,085 um and the die, with a 10 um margin, about 1,685 by 2,105 um.
 
-The RTL was frozen at commit 4e80886, the last change to rtl/. Its netlist
-has 0.77 mm2 of cells with scan flops, and the tie cells and repair buffers
-of placement add 7.5%, so the frozen outline is a core of 1,772.16 by
-2,215.08 um and a die of 1,792.32 by 2,237.76 um (4.011 mm2). The floorplan
-check measures 49.2% utilization at placement on layout L15, the layout of
-release 1.2 (0.88 mm2 of cells with the spare modules).
+The outline was fixed at the RTL freeze of release 1.0 (commit 4e80886),
+whose netlist had 0.77 mm2 of cells with scan flops; the tie cells and
+repair buffers of placement add 7.5%, so the outline is a core of 1,772.16
+by 2,215.08 um and a die of 1,792.32 by 2,237.76 um (4.011 mm2). Later RTL
+changes keep it. The floorplan check measures 49.2% utilization at
+placement on layout L15, release 1.2's level (0.88 mm2 of cells with the
+spare modules).
 
 The macros' signal pins all lie on the bottom edge, on Metal2. They are used
 in R0 or MX only, in two columns: the west column flush with the core's west
