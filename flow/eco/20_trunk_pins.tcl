@@ -96,10 +96,35 @@ foreach name $::clock_trunk_nets {
   lappend starts $x
 }
 
-# Only the moved cells are legalized; fillers leave the rows meanwhile and
-# fill them again after.
+# Only the moved cells are legalized. The fill and decap cells leave the
+# moved cells' rows, and the row above and below, for four times the move
+# and 20 um more each way, and plain fill takes the gaps after; the decap
+# cells elsewhere stay.
 if { [llength $moved] > 0 } {
-  remove_fillers
+  set windows {}
+  foreach inst $moved start $starts {
+    set box    [$inst getBBox]
+    set height [expr { [$box yMax] - [$box yMin] }]
+    set reach  [expr { 4 * abs([lindex [$inst getLocation] 0] - $start) + 20 * $dbu }]
+    lappend windows [list [expr { min($start, [$box xMin]) - $reach }] [expr { [$box yMin] - $height }] \
+                          [expr { max($start, [$box xMin]) + [$box getDX] + $reach }] [expr { [$box yMax] + $height }]]
+  }
+  set cleared_fill 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getType] ne "CORE_SPACER" } {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach window $windows {
+      lassign $window x1 y1 x2 y2
+      if { [$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1 } {
+        odb::dbInst_destroy $inst
+        incr cleared_fill
+        break
+      }
+    }
+  }
+  utl::info FLW 994 "$cleared_fill fill and decap cells leave the rows round the moved cells."
   set held {}
   foreach inst [$block getInsts] {
     if { $inst ni $moved && [$inst getPlacementStatus] in {PLACED FIRM} } {
