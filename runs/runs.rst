@@ -9,81 +9,93 @@ propagated clocks, the flow's SDC). Hold is the worst over both corners.
 Overflow is global routing's, in tracks. DRC is the router's own count of
 violations after detailed routing. Area is the standard-cell area in um2.
 
-========  =======  ===============  =====================  ===  ======  ========  ====  ========  =========================
-Run       Commit   Stage reached    WNS link / pix / byp   TNS  Hold    Overflow  DRC   Area      Record
-========  =======  ===============  =====================  ===  ======  ========  ====  ========  =========================
-S1        5a8a8f9  synthesis        -                      -    -       -         -     584,363   synthesis_sizing.rst
-S2        465cb57  synthesis        -                      -    -       -         -     630,017   synthesis_sizing.rst
-P1        465cb57  placement        2.241 / 2.497 / 1.563  0    -       -         -     838,365   first_full_pass.rst
-L1        465cb57  GDS              1.998 / 1.143 / 1.676  0    0.063   4         0     894,020   first_full_pass.rst
-F1        a561126  GDS              1.997 / 3.011 / 1.734  0    0.065   0         0     -         floorplan_closure.rst
-L2        0903cf7  GDS              1.765 / 2.701 / 1.736  0    0.014   0         0     -         final_pass.rst
-T1        0903cf7  GDS              1.745 / 2.884 / 1.935  0    0.066   0         0     893,536   final_pass.rst
-T2        0903cf7  GDS              1.736 / 2.588 / 1.761  0    0.061   0         0     898,322   final_pass.rst
-L3        3dfeda3  GDS              1.745 / 2.884 / 1.935  0    0.066   0         0     893,536   final_pass.rst
-S4        4e80886  synthesis        -                      -    -       -         -     629,034   final_pass.rst
-L4        4e80886  GDS              2.399 / 3.025 / 2.123  0    0.052   0         0     886,302   final_pass.rst
-SO2       db93aeb  sign-off on L4   see record                                                      final_pass.rst
-R1        d0e1d1b  make signoff     2.399 / 3.025 / 2.123  0    0.052   0         0     886,302   final_pass.rst
-B1        c2a388a  GDS              2.399 / 3.025 / 2.123  0    0.052   0         0     886,302   stage_restart.rst
-B2        5704a1d  GDS              2.399 / 3.025 / 2.123  0    0.052   0         0     886,302   stage_restart.rst
-L5        bb7fbba  GDS              2.377 / 2.917 / 2.083  0    0.103   0         0     886,302   closure.rst
-SO3       ed10493  sign-off on L5   see record                                                      closure.rst
-R2        72e8a31  release 1.0      2.377 / 2.917 / 2.083  0    0.103   0         0     886,302   release_1_0.rst
-PW1       09e9818  GDS              2.143 / 2.865 / 2.358  0    0.102   0         0     889,548   power_recovery.rst
-PW2       09e9818  GDS              2.498 / 2.833 / 1.857  0    0.089   0         0     886,215   power_recovery.rst
-PW3a      09e9818  GDS              0.871 / 2.431 / 2.038  0    0.051   0         0     896,905   power_recovery.rst
-PW3       09e9818  GDS              0.666 / 2.414 / 1.923  0    0.087   0         0     896,591   power_recovery.rst
-L6        9e5705f  GDS              0.666 / 2.414 / 1.923  0    0.087   0         0     896,591   power_recovery.rst
-SO4       980f454  sign-off on L6   stopped early                                                   power_recovery.rst
-L7        1f4346b  GDS              1.729 / 2.791 / 1.633  0    0.113   0         0     889,310   power_recovery.rst
-L8        3cfb19a  GDS, trunk ECO   1.728 / 2.791 / 1.633  0    0.113   0         0     889,310   power_recovery.rst
-SO6       584e4f0  sign-off on L8   see record                                                      power_recovery.rst
-SO7       d756be8  record on L8     see record                                                      power_recovery.rst
-R3        9791f9e  release 1.1      1.728 / 2.791 / 1.633  0    0.113   0         0     889,310   release_1_1.rst
-L9        ae81457  GDS, spares      1.548 / 2.495 / 2.293  0    0.082   0         0     914,790   release_1_2.rst
-SO8       a8c9dd5  sign-off on L9   cut off                                                         release_1_2.rst
-SO9       ae81457  record on L9     see record                                                      release_1_2.rst
-SO10      d5b7cfc  faults on L9     see record                                                      release_1_2.rst
-R4        e58f6f5  release 1.2      1.548 / 2.495 / 2.293  0    0.082   0         0     914,790   release_1_2.rst
-S5        4c87a09  synthesis, ECO   -                      -    -       -         -     630,124   release_1_3.rst
-L10a      4c87a09  GDS, ECO         -1.87 / - / -          -    -       -         0     914,790   release_1_3.rst
-L10       e1d1c5f  GDS, ECO         0.504 / 2.495 / 2.293  0    0.082   -         0     914,790   release_1_3.rst
-SO11      894ce7a  record on L10    see record                                                      release_1_3.rst
-R5        96ee156  release, cut     0.504 / 2.495 / 2.293  0    0.082   -         0     914,790   release_1_3.rst
-R6        96e045e  release 1.3      0.504 / 2.495 / 2.293  0    0.082   -         0     914,790   release_1_3.rst
-SO12      008128b  sign-off on L10  see record                                                      release_1_3.rst
-CA1       159086e  GDS, derivative  2.106 / 2.537 / 1.870  0    0.096   0         0     -         release_1_4.rst
-CB1       159086e  global route     -                      -    -       5         -     -         release_1_4.rst
-SO13      c07febe  sign-off on CA1  see record                                                      release_1_4.rst
-CH1       c07febe  GDS, hold trial  2.210 / 2.810 / 1.829  0    0.124   0         0     -         release_1_4.rst
-CS1       c07febe  GDS, spares      2.086 / 2.710 / 1.864  0    0.061   0         0     -         release_1_4.rst
-CS2       c07febe  GDS, SRAM hold   2.090 / 2.688 / 1.844  0    0.001   0         0     892,277   release_1_4.rst
-L11       ac146e4  GDS, derivative  2.090 / 2.688 / 1.844  0    0.001   0         0     892,277   release_1_4.rst
-SO14      324efbd  record on L11    see record                                                      release_1_4.rst
-G1        e58f6f5  tree step        see record                                                      clock_growth.rst
-R7        a7bdb63  release 1.4      2.090 / 2.688 / 1.844  0    0.001   0         0     892,277   release_1_4.rst
-S6        0f30bef  synthesis, SP    -2.45 / -1.39 / -      -    -       -         -     821,577   release_1_5.rst
-SA1       0f30bef  global route     0.472 / - / -          -    -       250       -     -         release_1_5.rst
-SB1       0f30bef  global route     0.389 / - / -          -    -       765       -     -         release_1_5.rst
-S7        0f30bef  synthesis, SP    met                    -    -       -         -     818,810   release_1_5.rst
-SA4       0f30bef  global route     0.665 / 2.278 / 1.732  -    -       177       -     -         release_1_5.rst
-SB3       0f30bef  global route     0.891 / 2.446 / 1.569  -    -       813       -     -         release_1_5.rst
-SA2       0f30bef  GDS, derivative  0.666 / 2.686 / 1.818  -    -       0         0     -         release_1_5.rst
-SB2       0f30bef  tree step        0.704 / 2.456 / 1.876  -    -       0         -     -         release_1_5.rst
-SA3       0f30bef  tree step        0.595 / 2.182 / 1.743  -    -       0         -     -         release_1_5.rst
-L12a      0f30bef  GDS, derivative  0.733 / - / -          0    0.062   0         0     -         release_1_5.rst
-S8        2a2ace5  synthesis, SP    met                    -    -       -         -     819,693   release_1_5.rst
-L12       2a2ace5  GDS, derivative  0.737 / 2.884 / 2.105  0    0.118   0         0     -         release_1_5.rst
-L13       ac6d0db  GDS, derivative  0.744 / 2.908 / 2.105  0    0.102   0         0     1,159,700 release_1_5.rst
-SO15      ac6d0db  sign-off on L13  see record                                                      release_1_5.rst
-L14       2747d57  GDS, derivative  0.805 / 2.472 / 2.009  0    0.044   0         0     1,153,761 release_1_5.rst
-SO16      2747d57  sign-off on L14  see record                                                      release_1_5.rst
-SO17      2747d57  record on L14    see record                                                      release_1_5.rst
-D5        08cc738  density on L11   see record                                                      drc_density_l11.txt
-D6        2747d57  density on L14   see record                                                      drc_density_l14.txt
-R8        d0cbd38  release 1.5      see record                                                      release_1_5.rst
-========  =======  ===============  =====================  ===  ======  ========  ====  ========  =========================
+========  =======  ===============  =====================  ===  ======  ========  ====  =========  =========================
+Run       Commit   Stage reached    WNS link / pix / byp   TNS  Hold    Overflow  DRC   Area       Record
+========  =======  ===============  =====================  ===  ======  ========  ====  =========  =========================
+S1        5a8a8f9  synthesis        -                      -    -       -         -     584,363    synthesis_sizing.rst
+S2        465cb57  synthesis        -                      -    -       -         -     630,017    synthesis_sizing.rst
+P1        465cb57  placement        2.241 / 2.497 / 1.563  0    -       -         -     838,365    first_full_pass.rst
+L1        465cb57  GDS              1.998 / 1.143 / 1.676  0    0.063   4         0     894,020    first_full_pass.rst
+F1        a561126  GDS              1.997 / 3.011 / 1.734  0    0.065   0         0     -          floorplan_closure.rst
+L2        0903cf7  GDS              1.765 / 2.701 / 1.736  0    0.014   0         0     -          final_pass.rst
+T1        0903cf7  GDS              1.745 / 2.884 / 1.935  0    0.066   0         0     893,536    final_pass.rst
+T2        0903cf7  GDS              1.736 / 2.588 / 1.761  0    0.061   0         0     898,322    final_pass.rst
+L3        3dfeda3  GDS              1.745 / 2.884 / 1.935  0    0.066   0         0     893,536    final_pass.rst
+S4        4e80886  synthesis        -                      -    -       -         -     629,034    final_pass.rst
+L4        4e80886  GDS              2.399 / 3.025 / 2.123  0    0.052   0         0     886,302    final_pass.rst
+SO2       db93aeb  sign-off on L4   see record                                                       final_pass.rst
+R1        d0e1d1b  make signoff     2.399 / 3.025 / 2.123  0    0.052   0         0     886,302    final_pass.rst
+B1        c2a388a  GDS              2.399 / 3.025 / 2.123  0    0.052   0         0     886,302    stage_restart.rst
+B2        5704a1d  GDS              2.399 / 3.025 / 2.123  0    0.052   0         0     886,302    stage_restart.rst
+L5        bb7fbba  GDS              2.377 / 2.917 / 2.083  0    0.103   0         0     886,302    closure.rst
+SO3       ed10493  sign-off on L5   see record                                                       closure.rst
+R2        72e8a31  release 1.0      2.377 / 2.917 / 2.083  0    0.103   0         0     886,302    release_1_0.rst
+PW1       09e9818  GDS              2.143 / 2.865 / 2.358  0    0.102   0         0     889,548    power_recovery.rst
+PW2       09e9818  GDS              2.498 / 2.833 / 1.857  0    0.089   0         0     886,215    power_recovery.rst
+PW3a      09e9818  GDS              0.871 / 2.431 / 2.038  0    0.051   0         0     896,905    power_recovery.rst
+PW3       09e9818  GDS              0.666 / 2.414 / 1.923  0    0.087   0         0     896,591    power_recovery.rst
+L6        9e5705f  GDS              0.666 / 2.414 / 1.923  0    0.087   0         0     896,591    power_recovery.rst
+SO4       980f454  sign-off on L6   stopped early                                                    power_recovery.rst
+L7        1f4346b  GDS              1.729 / 2.791 / 1.633  0    0.113   0         0     889,310    power_recovery.rst
+L8        3cfb19a  GDS, trunk ECO   1.728 / 2.791 / 1.633  0    0.113   0         0     889,310    power_recovery.rst
+SO6       584e4f0  sign-off on L8   see record                                                       power_recovery.rst
+SO7       d756be8  record on L8     see record                                                       power_recovery.rst
+R3        9791f9e  release 1.1      1.728 / 2.791 / 1.633  0    0.113   0         0     889,310    release_1_1.rst
+L9        ae81457  GDS, spares      1.548 / 2.495 / 2.293  0    0.082   0         0     914,790    release_1_2.rst
+SO8       a8c9dd5  sign-off on L9   cut off                                                          release_1_2.rst
+SO9       ae81457  record on L9     see record                                                       release_1_2.rst
+SO10      d5b7cfc  faults on L9     see record                                                       release_1_2.rst
+R4        e58f6f5  release 1.2      1.548 / 2.495 / 2.293  0    0.082   0         0     914,790    release_1_2.rst
+S5        4c87a09  synthesis, ECO   -                      -    -       -         -     630,124    release_1_3.rst
+L10a      4c87a09  GDS, ECO         -1.87 / - / -          -    -       -         0     914,790    release_1_3.rst
+L10       e1d1c5f  GDS, ECO         0.504 / 2.495 / 2.293  0    0.082   -         0     914,790    release_1_3.rst
+SO11      894ce7a  record on L10    see record                                                       release_1_3.rst
+R5        96ee156  release, cut     0.504 / 2.495 / 2.293  0    0.082   -         0     914,790    release_1_3.rst
+R6        96e045e  release 1.3      0.504 / 2.495 / 2.293  0    0.082   -         0     914,790    release_1_3.rst
+SO12      008128b  sign-off on L10  see record                                                       release_1_3.rst
+CA1       159086e  GDS, derivative  2.106 / 2.537 / 1.870  0    0.096   0         0     -          release_1_4.rst
+CB1       159086e  global route     -                      -    -       5         -     -          release_1_4.rst
+SO13      c07febe  sign-off on CA1  see record                                                       release_1_4.rst
+CH1       c07febe  GDS, hold trial  2.210 / 2.810 / 1.829  0    0.124   0         0     -          release_1_4.rst
+CS1       c07febe  GDS, spares      2.086 / 2.710 / 1.864  0    0.061   0         0     -          release_1_4.rst
+CS2       c07febe  GDS, SRAM hold   2.090 / 2.688 / 1.844  0    0.001   0         0     892,277    release_1_4.rst
+L11       ac146e4  GDS, derivative  2.090 / 2.688 / 1.844  0    0.001   0         0     892,277    release_1_4.rst
+SO14      324efbd  record on L11    see record                                                       release_1_4.rst
+G1        e58f6f5  tree step        see record                                                       clock_growth.rst
+R7        a7bdb63  release 1.4      2.090 / 2.688 / 1.844  0    0.001   0         0     892,277    release_1_4.rst
+S6        0f30bef  synthesis, SP    -2.45 / -1.39 / -      -    -       -         -     821,577    release_1_5.rst
+SA1       0f30bef  global route     0.472 / - / -          -    -       250       -     -          release_1_5.rst
+SB1       0f30bef  global route     0.389 / - / -          -    -       765       -     -          release_1_5.rst
+S7        0f30bef  synthesis, SP    met                    -    -       -         -     818,810    release_1_5.rst
+SA4       0f30bef  global route     0.665 / 2.278 / 1.732  -    -       177       -     -          release_1_5.rst
+SB3       0f30bef  global route     0.891 / 2.446 / 1.569  -    -       813       -     -          release_1_5.rst
+SA2       0f30bef  GDS, derivative  0.666 / 2.686 / 1.818  -    -       0         0     -          release_1_5.rst
+SB2       0f30bef  tree step        0.704 / 2.456 / 1.876  -    -       0         -     -          release_1_5.rst
+SA3       0f30bef  tree step        0.595 / 2.182 / 1.743  -    -       0         -     -          release_1_5.rst
+L12a      0f30bef  GDS, derivative  0.733 / - / -          0    0.062   0         0     -          release_1_5.rst
+S8        2a2ace5  synthesis, SP    met                    -    -       -         -     819,693    release_1_5.rst
+L12       2a2ace5  GDS, derivative  0.737 / 2.884 / 2.105  0    0.118   0         0     -          release_1_5.rst
+L13       ac6d0db  GDS, derivative  0.744 / 2.908 / 2.105  0    0.102   0         0     1,159,700  release_1_5.rst
+SO15      ac6d0db  sign-off on L13  see record                                                       release_1_5.rst
+L14       2747d57  GDS, derivative  0.805 / 2.472 / 2.009  0    0.044   0         0     1,153,761  release_1_5.rst
+SO16      2747d57  sign-off on L14  see record                                                       release_1_5.rst
+SO17      2747d57  record on L14    see record                                                       release_1_5.rst
+D5        08cc738  density on L11   see record                                                       drc_density_l11.txt
+D6        2747d57  density on L14   see record                                                       drc_density_l14.txt
+R8        d0cbd38  release 1.5      see record                                                       release_1_5.rst
+L15a      9eef6ed  GDS              -                      -    -       -         -     -          release_1_6.rst
+L18a      9eef6ed  GDS, derivative  -                      -    -       -         -     -          release_1_6.rst
+SO18a     418938b  sign-off, L15b   stopped                                                          release_1_6.rst
+SO19a     418938b  sign-off, L16b   stopped                                                          release_1_6.rst
+L15       cf3d4c4  GDS              2.189 / 2.361 / 1.882  0    0.100   0         0     925,075    release_1_6.rst
+L16       cf3d4c4  GDS, rel. 1.3    1.687 / 2.895 / 2.172  0    0.106   0         0     927,353    release_1_6.rst
+L17       cf3d4c4  GDS, derivative  1.904 / 2.197 / 1.711  0    0.068   0         0     924,709    release_1_6.rst
+L18       cf3d4c4  GDS, derivative  0.869 / 2.268 / 1.972  0    0.109   0         0     1,173,790  release_1_6.rst
+SO18      d6dde03  record on L15    see record                                                       release_1_6.rst
+SO19      d6dde03  record on L16    see record                                                       release_1_6.rst
+SO20      d6dde03  record on L17    see record                                                       release_1_6.rst
+SO21      d6dde03  record on L18    see record                                                       release_1_6.rst
+========  =======  ===============  =====================  ===  ======  ========  ====  =========  =========================
 
 S1 and S2 ran on the link layer while it was still being written (the working
 tree of the commit given), and P1 and L1 on that same netlist. T1 and T2
@@ -156,5 +168,23 @@ out from the RTL with the lower power, SO16 and SO17 are its whole runs
 (SO17 with --record), D5 and D6 the density and extra-rule runs on L11 and
 L14, and R8 the release run of release 1.5. The README quotes SO16 and SO17
 for L14.
+L15a to SO21 are the layouts and runs of release 1.6 (runs/release_1_6.rst),
+with five RTL faults mended in every level. L15 is release 1.2's level, L16
+release 1.3's level laid out at full size from its own synthesis in release
+1.2's outline, L17 the compact and L18 the single-port derivative. L15a and
+L18a, at 9eef6ed, each left a clock trunk on Metal3 that the rules check
+found (clknet_1_1__f_byp_clk, 2.36 um, and clknet_3_3__f_pix_clk, 2.60 um).
+Their databases were rebuilt since, so their figures can no longer be read
+and are given as -. SO18a and SO19a were whole sign-off runs at 418938b, with
+the trunk edits in place, on layouts L15b and L16b. SO18a stopped at the spare
+check, which found u_lane_rx1.word_q[3] 205.8 um from the nearest link-domain
+spare module, and SO19a failed the electrical check on B_DOUT[5] of
+u_lb_mem_5 (71.6 fF against 64 fF at the slow corner). Both were stopped.
+L15 to L18 are laid out at cf3d4c4, with the three trunk edits, the spare
+modules after detailed placement and a capacitance margin of 20% in repair
+on every layout. Their slacks and hold are from the flow's 6_timing.rpt and
+their area from 6_report.json. SO18 to SO21 are their whole sign-off runs
+with --record at d6dde03. SO18 to SO20 ended SIGNOFF PASS, and SO21 ended
+SIGNOFF OPEN on the mutants check, with mutants 15 and 22 surviving as on L14.
 Synthesis areas are the netlist's logic cells; layout areas are the
 placed standard cells after the tree and repair, fill aside.
