@@ -54,8 +54,8 @@ mhb_core_sp,exceptions,18
 mhb_core_sp,hold_slack_ns,0.092574
 mhb_core_sp,max_delays_ns,68.535
 mhb_core_sp,period_ns,8.333
-mhb_core_sp,power_mw,31.2425
-mhb_core_sp,setup_slack_ns,0.813244
+mhb_core_sp,power_mw,31.2793
+mhb_core_sp,setup_slack_ns,0.8132
 mhb_core_sp,synth_cells,36768
 mhb_core_sp,timed_endpoints,57041
-mhb_core_sp,wire_length_um,3.49272e+06
+mhb_core_sp,wire_length_um,3.49278e+06
