@@ -189,7 +189,7 @@ was read for cases that could fail before its RTL was written, which gave
 S1 to S4. The derivative's first runs added P1 to P6. The table gives each
 case, what covers it and its result on the RTL of sp/ (make sp-compare and
 make sp-assert, tests/sp/README.rst and tests/sp/checker/README.rst), in the
-testbench's runs on that RTL, and on layout L18 in SO21, the derivative's
+testbench's runs on that RTL, and on layout L18 in SO22, the derivative's
 whole sign-off run.
 
 ====  ====================================================  ========  ====================================================  ==============================  ===========
@@ -229,10 +229,10 @@ P5    the FIFOs' entries, read across the domains, were     medium    constraint
       synthesis)
 P6    one late word would shift every later word by one     low       stated; the round trip is 6 of 11 clocks              round_trip, planted fault       listed
       slot until the next reset                                                                                             fifo_slow_crossing
-P7    the macros and FIFOs raise workload power to          high      the row write goes straight from the holding and      power check of SO21             pass
-      31.754 mW on L13, over 31.7 mW                                  word registers, and the take's addresses stay in a    (31.24 mW on L18)
+P7    the macros and FIFOs raise workload power to          high      the row write goes straight from the holding and      power check of SO22             pass
+      31.754 mW on L13, over 31.7 mW                                  word registers, and the take's addresses stay in a    (31.28 mW on L18)
                                                                       ring
-P8    the new RTL changes the mutant draw, and two          medium    listed in signoff/pending; the four-state             mutants check of SO21;          miss
+P8    the new RTL changes the mutant draw, and two          medium    listed in signoff/pending; the four-state             mutants check of SO22;          miss
       survivors that change no output in the testbench's              comparison bench catches survivor 15                  planted fault
       runs stay undecided (28 of 30 against 29)                                                                             ring_index_without_reset
 ====  ====================================================  ========  ====================================================  ==============================  ===========
@@ -269,5 +269,5 @@ R11 is covered by no check. The first synthesis record in runs/ gives the
 recalibrated estimates and the planned size corrected to 29,000 logic cells,
 and SO18 counted 29,465 logic cells.
 
-SO19 on L16 and SO20 on L17 passed all 31 checks. SO21 on L18 passed 30,
+SO19 on L16 and SO20 on L17 passed all 31 checks. SO22 on L18 passed 30,
 and its mutants check stays open with 28 of 30 mutants caught (case P8).

@@ -737,9 +737,9 @@ release 1.3's function with the line buffer in three single-port SRAMs on
 link_clk, in a die of at most 2,600,000 um2. Its ports, clocks, resets,
 modes, port budgets, scan chains and power supply pins are those of
 sections 4 to 10, and this section gives what differs for the chip. The
-figures come from SO21, the derivative's whole sign-off run with --record
+figures come from SO22, the derivative's whole sign-off run with --record
 on L18, or from the files that L18 wrote (build/sp/final/). The derivative
-is not signed off. Its mutant catch, 28 of 30 in SO21, misses release 1.3's
+is not signed off. Its mutant catch, 28 of 30 in SO22, misses release 1.3's
 bar of 29 by one mutant (signoff/pending), and the other 30 checks pass,
 with 99.24% of lines and 98.37% of branches covered.
 
@@ -783,25 +783,25 @@ Supplies and layers. The TopMetal1 supply straps keep their width of 2.20 um
 and pitch of 75.60 um and run from y = 11.12 to 1,791.94 um: 19 VDD straps
 centred from x = 23.68 to 1,384.48 um and 19 VSS straps from 61.48 to
 1,422.28 um. The reserved Metal5 tracks, the routing layers and TopMetal2's
-freedom are those of section 3. Static IR drop at the workload is 0.84%
-(10.12 mV) on VDD and 0.75% (9.04 mV) on VSS.
+freedom are those of section 3. Static IR drop at the workload is 0.87%
+(10.43 mV) on VDD and 0.78% (9.33 mV) on VSS.
 
 Clocks. The table below gives the project's clock check on L18's routed
 database and the sign-off mean arrival at the registers, which is the
 reference of the port budgets, in ns.
 
 ========  ======  ======  ========  ======  =============
-Clock     Corner  Latest  Earliest  Skew    Mean (SO21)
+Clock     Corner  Latest  Earliest  Skew    Mean (SO22)
 ========  ======  ======  ========  ======  =============
-link_clk  slow    1.871   1.553     0.318   1.814
+link_clk  slow    1.872   1.553     0.318   1.814
 link_clk  typ     1.194   0.986     0.208   1.137
 link_clk  fast    0.798   0.658     0.140   0.755
-pix_clk   slow    1.198   0.894     0.304   1.122
-pix_clk   typ     0.772   0.571     0.201   0.724
-pix_clk   fast    0.519   0.385     0.134   0.498
-byp_clk   slow    1.055   0.922     0.133   1.100
+pix_clk   slow    1.198   0.895     0.304   1.123
+pix_clk   typ     0.772   0.572     0.200   0.725
+pix_clk   fast    0.519   0.385     0.134   0.499
+byp_clk   slow    1.055   0.923     0.133   1.100
 byp_clk   typ     0.687   0.595     0.092   0.713
-byp_clk   fast    0.472   0.407     0.065   0.489
+byp_clk   fast    0.473   0.407     0.065   0.489
 ========  ======  ======  ========  ======  =============
 
 The chip balances its clock sources to the derivative with these figures.
@@ -810,16 +810,16 @@ At the slow corner link_clk arrives 0.306 ns later than in L17, and pix_clk
 above the clock check's latest, by 0.045 ns at the slow corner.
 
 Timing models. The derivative's abstract and models are in views/sp/,
-written as those of section 2 and held to the netlist and to SO21 by the
+written as those of section 2 and held to the netlist and to SO22 by the
 model check at all five modes and corners. The table below compares the
 main figures with L17's.
 
 ====================================  ==============  ==============
-Figure                                L17 (SO20)      L18 (SO21)
+Figure                                L17 (SO20)      L18 (SO22)
 ====================================  ==============  ==============
 Setup slack, slow, func               1.801 ns        0.813 ns
 Hold slack, fast                      0.086 ns        0.093 ns
-Power at the workload                 27.34 mW        31.24 mW
+Power at the workload                 27.34 mW        31.28 mW
 Registers on the scan chains          9,177           12,410
 Utilization at placement              65.4%           67.9%
 ====================================  ==============  ==============
@@ -846,7 +846,7 @@ open:
 
 - The kit's extra DRC rules and density are not part of `make signoff` or
   of a whole sign-off run, which ran 590 rules of the deck with no marker
-  in each of SO18 to SO21. They ran on L9's GDS in run D3 (`make
+  in each of SO18 to SO20 and SO22. They ran on L9's GDS in run D3 (`make
   drc-extra`) and on L10's in run D4 (`make eco-drc-extra`), each of which
   found no marker but those of Metal5 and TopMetal2 density (section 3.4,
   and the run record runs/release_1_2.rst). On L11's GDS (run D5) Metal2
@@ -863,7 +863,7 @@ open:
   analysis was run.
 - Electromigration. No current, in the signal wires or in the grid, was
   compared with the kit's limits. The static IR run of SO18 reported at most
-  108 uA in one segment of either grid, and that of SO21 at most 294 uA
+  108 uA in one segment of either grid, and that of SO22 at most 313 uA
   (L18).
 - Dynamic IR drop. Only the static drop at the workload's average current was
   analysed.
@@ -874,5 +874,5 @@ open:
   mode (test_mode 1, scan_en 0) was timed, the crossings were not searched in
   mode shift, and no test patterns or fault coverage were produced.
 - Extraction corners. The kit's extraction rules are nominal only, so in
-  SO18 to SO21 the slow and fast corners take the nominal capacitance scaled
+  SO18 to SO20 and SO22 the slow and fast corners take the nominal capacitance scaled
   by 1.12 and 0.88.

@@ -2,7 +2,7 @@
 Run record: release 1.6, five functional faults mended, layouts L15 to L18
 ==========================================================================
 
-:Runs: L15a, L18a, SO18a, SO19a, L15, L16, L17, L18, SO18, SO19, SO20, SO21, R9
+:Runs: L15a, L18a, SO18a, SO19a, L15, L16, L17, L18b, SO18, SO19, SO20, SO21, L18, SO22, R10
 :Starting point: R8 (release 1.5, commit d0cbd38, layouts L9, L10, L11 and L14)
 
 1 Target
@@ -107,24 +107,36 @@ found u_lb_mem_5 B_DOUT[5] driving 71.6 fF at the slow corner against its
 64 fF limit (64.4 fF typical; sign-off takes the extracted capacitance
 times 1.12 at the slow corner). The full-size flow now puts the spare
 modules in after detailed placement, as both derivatives do, and repair
-works to CAP_MARGIN = 20 on every layout (cf3d4c4). L15 to L18 are the
-layouts of that flow. Their views and pictures were made from them before
-the sign-off runs.
+works to CAP_MARGIN = 20 on every layout (cf3d4c4). L15 to L17 and L18b
+are the layouts of that flow. Their views and pictures were made from them
+before the sign-off runs.
+
+L18b had no decap cell: its power record showed no fill and decap leakage
+and its DEF 201,059 plain fill cells. The trunk-pin edit had moved
+u_lb_take.u_word_gate.u_cell and removed every filler of the layout to
+legalize it, then put plain fill back. It now clears fill and decap cells
+only in the moved cell's row and the rows beside it, over four times the
+move and 20 um more each way (39 cells in L18, which keeps 50,374 decap
+cells), at adb06b7. L15 to L17, where no cell moves, were rebuilt byte for
+byte. L18 is the single-port layout of release 1.6.
 
 =======  ============================  ================================
-Layout   Level                         DEF MD5 at d6dde03
+Layout   Level                         DEF MD5
 =======  ============================  ================================
 L15      release 1.2's, mhb_core       64391e21393b6810aa0b9229a05d96f2
 L16      release 1.3's, mhb_core_eco   6b1bc62aac8fc8fd9ccd6b1c52b21864
 L17      compact derivative            e6f7d71833bd1f6aaa7c45ddb29a3dc2
-L18      single-port derivative        56588d52be5b9abededb0ee188222b3a
+L18b     single-port derivative        56588d52be5b9abededb0ee188222b3a
+L18      single-port derivative        46d737e332d204b399568d36c7f894f0
 =======  ============================  ================================
 
-4 Sign-off runs SO18 to SO21
+4 Sign-off runs SO18 to SO22
 ============================
 
 `make signoff THREADS=4` with --record on all four levels ran at d6dde03 in
-47.9 minutes and renewed runs/signoff.csv. Every own check passed before
+47.9 minutes and renewed runs/signoff.csv (SO18 to SO21), and
+`make signoff-sp THREADS=8` with --record ran on L18 at adb06b7 in 22.1
+minutes (SO22). Every own check passed before
 each sign-off run (views, floorplan, scan shift through 8 of 8 chains,
 four-state reset on the RTL and the final netlist, rules, clocks, abstract,
 spares at four stages), and the model check passed after each.
@@ -135,7 +147,8 @@ Run      Layout  Verdict       Checks
 SO18     L15     SIGNOFF PASS  31 passed; frozen, levels, record not applicable
 SO19     L16     SIGNOFF PASS  31 passed; frozen, levels, record not applicable
 SO20     L17     SIGNOFF PASS  31 passed; frozen, levels, record not applicable
-SO21     L18     SIGNOFF OPEN  30 passed; mutants open (28 of 30, bar 96%)
+SO21     L18b    SIGNOFF OPEN  30 passed; mutants open (28 of 30, bar 96%)
+SO22     L18     SIGNOFF OPEN  30 passed; mutants open (28 of 30, bar 96%)
 =======  ======  ============  ================================================
 
 The size check of each run, under the locked limits' plan of 30,000 cells:
@@ -145,15 +158,16 @@ The size check of each run, under the locked limits' plan of 30,000 cells:
     mhb_core_compact  cells  29372 cells (at most 45000), buffers and ties aside; 30000 planned
     mhb_core_sp       cells  34904 cells (at most 45000), buffers and ties aside; 30000 planned
 
-The main figures against those of the layouts they replace:
+The main figures against those of the layouts they replace (L18 from
+SO22):
 
 =========================  ===============  ===============  ===============  ===============
 Figure                     L15 (L9)         L16 (L10)        L17 (L11)        L18 (L14)
 =========================  ===============  ===============  ===============  ===============
 Setup, func, slow (ns)     1.966 (1.569)    1.676 (0.375)    1.801 (1.848)    0.813 (0.794)
 Hold, fast (ns)            0.029 (0.066)    0.063 (0.062)    0.086 (0.067)    0.093 (0.061)
-Power at workload (mW)     27.53 (27.64)    27.62 (27.66)    27.34 (26.88)    31.24 (31.31)
-IR drop, worst rail (%)    0.55 (0.65)      0.43 (0.65)      0.31 (0.40)      0.84 (1.03)
+Power at workload (mW)     27.53 (27.64)    27.62 (27.66)    27.34 (26.88)    31.28 (31.31)
+IR drop, worst rail (%)    0.55 (0.65)      0.43 (0.65)      0.31 (0.40)      0.87 (1.03)
 Logic cells                29,465 (29,513)  29,372 (29,513)  29,372 (28,575)  34,904 (34,199,
                                                                               S8)
 Spare modules, cells       71, 994          74, 1,036        67, 938          86, 1,204

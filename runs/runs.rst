@@ -90,11 +90,13 @@ SO19a     418938b  sign-off, L16b   stopped                                     
 L15       cf3d4c4  GDS              2.189 / 2.361 / 1.882  0    0.100   0         0     925,075    release_1_6.rst
 L16       cf3d4c4  GDS, rel. 1.3    1.687 / 2.895 / 2.172  0    0.106   0         0     927,353    release_1_6.rst
 L17       cf3d4c4  GDS, derivative  1.904 / 2.197 / 1.711  0    0.068   0         0     924,709    release_1_6.rst
-L18       cf3d4c4  GDS, derivative  0.869 / 2.268 / 1.972  0    0.109   0         0     1,173,790  release_1_6.rst
+L18b      cf3d4c4  GDS, derivative  0.869 / 2.268 / 1.972  0    0.109   0         0     1,173,790  release_1_6.rst
 SO18      d6dde03  record on L15    see record                                                       release_1_6.rst
 SO19      d6dde03  record on L16    see record                                                       release_1_6.rst
 SO20      d6dde03  record on L17    see record                                                       release_1_6.rst
-SO21      d6dde03  record on L18    see record                                                       release_1_6.rst
+SO21      d6dde03  record on L18b   see record                                                       release_1_6.rst
+L18       adb06b7  GDS, derivative  0.870 / 2.257 / 1.968  0    0.109   0         0     1,173,790  release_1_6.rst
+SO22      adb06b7  record on L18    see record                                                       release_1_6.rst
 ========  =======  ===============  =====================  ===  ======  ========  ====  =========  =========================
 
 S1 and S2 ran on the link layer while it was still being written (the working
@@ -168,7 +170,7 @@ out from the RTL with the lower power, SO16 and SO17 are its whole runs
 (SO17 with --record), D5 and D6 the density and extra-rule runs on L11 and
 L14, and R8 the release run of release 1.5. The README quotes SO16 and SO17
 for L14.
-L15a to SO21 are the layouts and runs of release 1.6 (runs/release_1_6.rst),
+L15a to SO22 are the layouts and runs of release 1.6 (runs/release_1_6.rst),
 with five RTL faults mended in every level. L15 is release 1.2's level, L16
 release 1.3's level laid out at full size from its own synthesis in release
 1.2's outline, L17 the compact and L18 the single-port derivative. L15a and
@@ -180,11 +182,16 @@ the trunk edits in place, on layouts L15b and L16b. SO18a stopped at the spare
 check, which found u_lane_rx1.word_q[3] 205.8 um from the nearest link-domain
 spare module, and SO19a failed the electrical check on B_DOUT[5] of
 u_lb_mem_5 (71.6 fF against 64 fF at the slow corner). Both were stopped.
-L15 to L18 are laid out at cf3d4c4, with the three trunk edits, the spare
+L15 to L17 and L18b are laid out at cf3d4c4, with the three trunk edits, the spare
 modules after detailed placement and a capacitance margin of 20% in repair
 on every layout. Their slacks and hold are from the flow's 6_timing.rpt and
 their area from 6_report.json. SO18 to SO21 are their whole sign-off runs
 with --record at d6dde03. SO18 to SO20 ended SIGNOFF PASS, and SO21 ended
 SIGNOFF OPEN on the mutants check, with mutants 15 and 22 surviving as on L14.
+L18b, the single-port layout of SO21, had no decap cell, since the trunk-pin
+edit removed every filler before it moved a cell. L18 is laid out at
+adb06b7, where the edit clears fill only round the moved cell, and SO22 is
+its whole sign-off run with --record, SIGNOFF OPEN on the mutants check
+alone.
 Synthesis areas are the netlist's logic cells; layout areas are the
 placed standard cells after the tree and repair, fill aside.
