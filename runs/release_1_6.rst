@@ -2,7 +2,7 @@
 Run record: release 1.6, five functional faults mended, layouts L15 to L18
 ==========================================================================
 
-:Runs: L15a, L18a, SO18a, SO19a, L15, L16, L17, L18b, SO18, SO19, SO20, SO21, L18, SO22, R10
+:Runs: L15a, L18a, SO18a, SO19a, L15, L16, L17, L18b, SO18, SO19, SO20, SO21, L18, SO22, R9, R10
 :Starting point: R8 (release 1.5, commit d0cbd38, layouts L9, L10, L11 and L14)
 
 1 Target
@@ -181,3 +181,46 @@ reset) and 99 (u_lb_rd.word_first without reset), which the project's
 proofs show equivalent in mode func, and 106 in release 1.2's testbench; 15
 and 22 on the single-port derivative. L18's two survivors keep it from its
 bar, as on L14.
+
+5 Release run R10
+=================
+
+R10 cloned 463eb4b into an empty folder with an empty home and ran
+
+::
+
+    make signoff THREADS=4 BASE_SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release \
+      COMPACT_SIGNOFF_FLAGS=--release SP_SIGNOFF_FLAGS=--release
+
+in 53 min 57 s. make exited 2 on the single-port derivative's run, so its
+model check ran afterwards in the same clone (make sp-model-check, PASS).
+Every layout was rebuilt with the DEF of its sign-off run byte for byte
+(section 3), and every own check passed. The verdicts, with the record
+check against runs/signoff.csv in each (runs/signoff_release_1_6.txt):
+
+    SIGNOFF PASS mhb_core: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS mhb_core_eco: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS mhb_core_compact: 32 passed; not applicable: frozen, levels
+    SIGNOFF FAIL mhb_core_sp (not signed off): 31 passed; failed: mutants; not applicable: frozen, levels
+
+A release run takes no pending row, so L18's open mutant bar fails there,
+as L14's did in R8. A first release run, R9 on f6fa4e7, was stopped after
+eight minutes when L18b's missing decap cells were found.
+
+6 Open and not run
+==================
+
+- L18 misses the mutant bar, 28 of 30 against 29; it is not signed off.
+- The kit's density deck and extra DRC rules were not run on L15 to L18.
+- Spare cells are 3.2% to 3.5% of the logic cells with the modules put in
+  after detailed placement, above the plan's 1% to 3%.
+- Release 1.2's testbench still lacks the island case that catches mutant
+  106; release 1.3's has it.
+- The restart clocks of fault 1's mend assume that HSYNC starts at least ten
+  characters into the line and that a frame ends with a blanking line.
+- After a link reset, packets beyond the staging FIFO are dropped for up to
+  three islands while the counted packets go out, and the mend of fault 3
+  assumes that lane alignment and lock take more than about 6 link clocks
+  after the reset (12 in the testbench).
+- L15's smallest margin is 0.029 ns of hold into u_lb_mem_0's A_DIN[5] at
+  the fast corner (runs/worst_paths.rst).

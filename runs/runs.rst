@@ -97,6 +97,8 @@ SO20      d6dde03  record on L17    see record                                  
 SO21      d6dde03  record on L18b   see record                                                       release_1_6.rst
 L18       adb06b7  GDS, derivative  0.870 / 2.257 / 1.968  0    0.109   0         0     1,173,790  release_1_6.rst
 SO22      adb06b7  record on L18    see record                                                       release_1_6.rst
+R9        f6fa4e7  release 1.6      stopped                                                          release_1_6.rst
+R10       463eb4b  release 1.6      see record                                                       release_1_6.rst
 ========  =======  ===============  =====================  ===  ======  ========  ====  =========  =========================
 
 S1 and S2 ran on the link layer while it was still being written (the working
@@ -170,7 +172,7 @@ out from the RTL with the lower power, SO16 and SO17 are its whole runs
 (SO17 with --record), D5 and D6 the density and extra-rule runs on L11 and
 L14, and R8 the release run of release 1.5. The README quotes SO16 and SO17
 for L14.
-L15a to SO22 are the layouts and runs of release 1.6 (runs/release_1_6.rst),
+L15a to R10 are the layouts and runs of release 1.6 (runs/release_1_6.rst),
 with five RTL faults mended in every level. L15 is release 1.2's level, L16
 release 1.3's level laid out at full size from its own synthesis in release
 1.2's outline, L17 the compact and L18 the single-port derivative. L15a and
@@ -192,6 +194,8 @@ L18b, the single-port layout of SO21, had no decap cell, since the trunk-pin
 edit removed every filler before it moved a cell. L18 is laid out at
 adb06b7, where the edit clears fill only round the moved cell, and SO22 is
 its whole sign-off run with --record, SIGNOFF OPEN on the mutants check
-alone.
+alone. R9 was a release run on f6fa4e7, stopped when L18b's missing decap
+cells were found, and R10 the release run of release 1.6 at 463eb4b; the
+README quotes SO18 to SO20 and SO22, which R10 rebuilt byte for byte.
 Synthesis areas are the netlist's logic cells; layout areas are the
 placed standard cells after the tree and repair, fill aside.
