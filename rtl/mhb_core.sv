@@ -148,6 +148,8 @@ module mhb_core (
   logic [6:0]  pkt_wptr_gray;
   logic [6:0]  pkt_rptr_gray;
   logic        pkt_rebase;
+  logic        pkt_rebase_ack;
+  logic        pix_running;
 
   mhb_link_rx u_link_rx (
     .clk               (link_clk),
@@ -158,6 +160,7 @@ module mhb_core (
     .link_error        (link_error),
     .link_valid        (link_valid),
     .accept            (link_accept),
+    .pix_running       (pix_running),
     .video_word        (video_word),
     .video_word_valid  (video_word_valid),
     .video_word_first  (video_word_first),
@@ -167,6 +170,7 @@ module mhb_core (
     .pkt_write_data    (pkt_write_data),
     .pkt_wptr_gray     (pkt_wptr_gray),
     .pkt_rebase        (pkt_rebase),
+    .pkt_rebase_ack    (pkt_rebase_ack),
     .pkt_rptr_gray     (pkt_rptr_gray)
   );
 
@@ -181,13 +185,13 @@ module mhb_core (
   logic        link_run;
   logic        link_run_echo;
   logic        pix_ready;
-  logic        pix_running;
 
   mhb_lb_wr u_lb_wr (
     .clk              (link_clk),
     .rst_n            (link_reset_n),
     .scan_enable      (scan_en),
     .link_valid       (link_valid),
+    .pkt_rebase       (pkt_rebase),
     .video_word       (video_word),
     .video_word_valid (video_word_valid),
     .video_word_first (video_word_first),
@@ -443,27 +447,28 @@ module mhb_core (
   );
 
   mhb_island u_island (
-    .clk           (pix_clk),
-    .rst_n         (pix_reset_n),
-    .scan_enable   (scan_en),
-    .pkt_wptr_gray (pkt_wptr_gray),
-    .pkt_rptr_gray (pkt_rptr_gray),
-    .pkt_rebase    (pkt_rebase),
-    .link_running  (pix_link_running),
-    .island_enable (pix_config.island_enable),
-    .island_max    (pix_config.island_max),
-    .island_ready  (pix_island_ready),
-    .island_start  (pix_island_start),
-    .island_stop   (pix_island_stop),
-    .island_align  (pix_island_align),
-    .island_count  (pix_island_count),
-    .island_sync   (pix_island_sync),
-    .read_enable   (pkt_read_enable),
-    .read_address  (pkt_read_address),
-    .read_data     (pkt_read_data),
-    .char_terc0    (pix_char_terc[0]),
-    .char_terc1    (pix_char_terc[1]),
-    .char_terc2    (pix_char_terc[2])
+    .clk            (pix_clk),
+    .rst_n          (pix_reset_n),
+    .scan_enable    (scan_en),
+    .pkt_wptr_gray  (pkt_wptr_gray),
+    .pkt_rptr_gray  (pkt_rptr_gray),
+    .pkt_rebase     (pkt_rebase),
+    .pkt_rebase_ack (pkt_rebase_ack),
+    .link_running   (pix_link_running),
+    .island_enable  (pix_config.island_enable),
+    .island_max     (pix_config.island_max),
+    .island_ready   (pix_island_ready),
+    .island_start   (pix_island_start),
+    .island_stop    (pix_island_stop),
+    .island_align   (pix_island_align),
+    .island_count   (pix_island_count),
+    .island_sync    (pix_island_sync),
+    .read_enable    (pkt_read_enable),
+    .read_address   (pkt_read_address),
+    .read_data      (pkt_read_data),
+    .char_terc0     (pix_char_terc[0]),
+    .char_terc1     (pix_char_terc[1]),
+    .char_terc2     (pix_char_terc[2])
   );
 
   mhb_video u_video (

@@ -11,6 +11,7 @@ module mhb_island (
   input  logic [6:0]  pkt_wptr_gray,
   output logic [6:0]  pkt_rptr_gray,
   input  logic        pkt_rebase,
+  output logic        pkt_rebase_ack,
   input  logic        link_running,
 
   // configuration
@@ -61,8 +62,12 @@ module mhb_island (
     end
   end
 
-  // link reset flag
-  logic rebase_seen;
+  // link reset flag and its acknowledge
+  // The acknowledge follows the flag three clocks late, a clock after the
+  // read pointer that the reset handling sends.
+  logic       rebase_seen;
+  logic       rebase_handled;
+  logic [1:0] ack_delay;
 
   mhb_sync u_rebase_sync (
     .clk      (clk),
@@ -70,6 +75,18 @@ module mhb_island (
     .data_in  (pkt_rebase),
     .data_out (rebase_seen)
   );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rebase_handled <= 1'b0;
+      ack_delay      <= '0;
+    end else begin
+      rebase_handled <= rebase_seen;
+      ack_delay      <= {ack_delay[0], rebase_handled};
+    end
+  end
+
+  assign pkt_rebase_ack = ack_delay[1];
 
   // The running state comes through a register of the line-buffer reader,
   // so the pointer takes one more register to stay a stage behind it. A
@@ -92,11 +109,17 @@ module mhb_island (
   // the write pointer only while the link side runs and holds through a
   // stop, so the stored packets are fetched and sent during and after it.
   // The pointers are taken from the link side in the first running clock
-  // after reset, and after a link reset. The link side shows a link reset
-  // by its rebase flag while it is stopped, and by a write pointer more than
-  // 64 packets ahead once it runs, in case the flag reached this side too
-  // late. The packets that an island may already have counted are then sent
-  // and the rest dropped.
+  // after a pixel reset.
+  //
+  // A link reset shows as the rebase flag. Its first clock sets
+  // stored_pointer past every packet that an island may already have
+  // counted (those in the two entries, and the next one when both are
+  // full), and the read pointer sent to the link side goes there at once:
+  // the link side starts its emptied buffer at that slot. No island is
+  // offered from then on. The flush waits 15 clocks, longer than an island
+  // that the timing generator had already counted takes to start, and then
+  // until no island and no fetch is under way; the packets left behind are
+  // dropped by moving all pointers to stored_pointer.
   //
   // Words are fetched in the order 0, 1, 2, 4, 6, 3, 5, 7: the five words
   // needed by quad 0 come first. A third packet of an island is fetched into
@@ -118,10 +141,13 @@ module mhb_island (
   logic [6:0] send_pointer;
   logic [6:0] stored_pointer;
   logic [6:0] counted_limit;
+  logic [6:0] read_pointer;
   logic       pointers_taken;
   logic       flushing;
-  logic       reset_seen;
+  logic [3:0] flush_wait;
+  logic       flush_done;
   logic       take_pointers;
+  logic       sequence_idle;
   logic [1:0] entry_claimed;
   logic [1:0] entry_full;
   logic       fetching;
@@ -148,9 +174,9 @@ module mhb_island (
   // packets in the entries, and a third one if both entries are full
   assign counted_limit  = fetch_pointer + {6'd0, fetching | fetch_begin}
                         + {6'd0, (&entry_full) & (stored_pointer != fetch_pointer)};
-  assign reset_seen     = pointers_taken & !flushing
-                        & ((!link_running & rebase_seen) | (link_running & ((pointer_seen - send_pointer) > 7'd64)));
-  assign take_pointers  = link_running & (!pointers_taken | (flushing & (send_pointer == stored_pointer)));
+  assign take_pointers  = link_running & !pointers_taken;
+  assign flush_done     = flushing & (&flush_wait) & sequence_idle & !issue & !issued_valid & !landing_valid;
+  assign read_pointer   = flushing ? stored_pointer : send_pointer;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -161,6 +187,7 @@ module mhb_island (
       stored_pointer <= '0;
       pointers_taken <= 1'b0;
       flushing       <= 1'b0;
+      flush_wait     <= '0;
       entry_claimed  <= '0;
       entry_full     <= '0;
     end else if (take_pointers) begin
@@ -169,15 +196,25 @@ module mhb_island (
       send_pointer   <= pointer_seen;
       stored_pointer <= pointer_seen;
       pointers_taken <= 1'b1;
+      entry_claimed  <= '0;
+      entry_full     <= '0;
+    end else if (flush_done) begin
+      fetch_pointer  <= stored_pointer;
+      send_pointer   <= stored_pointer;
       flushing       <= 1'b0;
       entry_claimed  <= '0;
       entry_full     <= '0;
     end else begin
-      if (reset_seen) begin
+      if (rebase_seen && !rebase_handled && !flushing) begin
         stored_pointer <= counted_limit;
+        pointers_taken <= 1'b1;
         flushing       <= 1'b1;
+        flush_wait     <= '0;
       end else if (link_running && !flushing) begin
         stored_pointer <= pointer_seen;
+      end
+      if (flushing && !(&flush_wait)) begin
+        flush_wait <= flush_wait + 4'd1;
       end
       if (issue) begin
         fetching       <= issue_position != 3'd7;
@@ -210,7 +247,7 @@ module mhb_island (
       read_enable   <= issue;
       issued_valid  <= issue;
       landing_valid <= issued_valid;
-      pkt_rptr_gray <= send_pointer ^ {1'b0, send_pointer[6:1]};
+      pkt_rptr_gray <= read_pointer ^ {1'b0, read_pointer[6:1]};
     end
   end
 
@@ -306,6 +343,7 @@ module mhb_island (
   assign quad_in_packet = quad[2:0];
   assign packet_index   = quad[4:3];
   assign last_quad      = quad == {packets - 2'd1, 3'd7};
+  assign sequence_idle  = !island_start & !start_delayed[0] & !start_delayed[1] & !active;
   // With the packets one pair late, the last pair of quad 7 goes out in the
   // next clock, so a cut there keeps the packet for a later island.
   assign release_packet = active & (quad_in_packet == 3'd7) & tx_valid & !(align & stop_delayed[1]);
@@ -549,7 +587,7 @@ module mhb_island (
     if (!rst_n) begin
       island_ready <= '0;
     end else begin
-      island_ready <= island_enable ? ready_count : 2'd0;
+      island_ready <= (island_enable && !flushing) ? ready_count : 2'd0;
     end
   end
 

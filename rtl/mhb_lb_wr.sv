@@ -7,6 +7,7 @@ module mhb_lb_wr (
   input  logic        rst_n,
   input  logic        scan_enable,
   input  logic        link_valid,
+  input  logic        pkt_rebase,
   input  logic [95:0] video_word,
   input  logic        video_word_valid,
   input  logic        video_word_first,
@@ -87,12 +88,14 @@ module mhb_lb_wr (
   // ==========================================================================
   // Link run state
   // ==========================================================================
+  // After a link reset the link side also waits for the packet buffer's
+  // rebase to be acknowledged (mhb_link_rx).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       link_run <= 1'b0;
       accept   <= 1'b0;
     end else begin
-      link_run <= link_valid && (link_run || !echo_sync);
+      link_run <= link_valid && !pkt_rebase && (link_run || !echo_sync);
       accept   <= link_run && pix_running;
     end
   end

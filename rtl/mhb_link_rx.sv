@@ -11,6 +11,7 @@ module mhb_link_rx (
   input  logic [9:0]  link_error,
   input  logic        link_valid,
   input  logic        accept,
+  input  logic        pix_running,
   output logic [95:0] video_word,
   output logic        video_word_valid,
   output logic        video_word_first,
@@ -20,6 +21,7 @@ module mhb_link_rx (
   output logic [31:0] pkt_write_data,
   output logic [6:0]  pkt_wptr_gray,
   output logic        pkt_rebase,
+  input  logic        pkt_rebase_ack,
   input  logic [6:0]  pkt_rptr_gray
 );
 
@@ -922,14 +924,15 @@ module mhb_link_rx (
   assign issue      = accept && (stage_count != '0) && ((word_index != '0) || sram_space);
   assign pop        = issue && (word_index == 3'd7);
 
-  // the staging FIFO empties while the link side is stopped
+  // The staging FIFO keeps its packets, and a half-written one its word
+  // index, through a stop of the link side. Only a pixel reset empties it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_count <= '0;
       stage_head  <= '0;
       stage_tail  <= '0;
       word_index  <= '0;
-    end else if (!accept) begin
+    end else if (!pix_running) begin
       stage_count <= '0;
       stage_head  <= '0;
       stage_tail  <= '0;
@@ -942,16 +945,30 @@ module mhb_link_rx (
     end
   end
 
-  // A link reset empties the buffer. Until the link side first runs,
-  // drain_slot is held 96 packets ahead of the read pointer, a distance that
-  // no fill of the 64 slots gives, and rebase goes to the pixel side as a
-  // level. The pixel side drops its stored packets when it sees either, and
-  // the buffer counts as full until the pixel side has moved its read
-  // pointer there.
+  // A link reset empties the buffer. The rebase flag holds from the reset
+  // until the pixel side acknowledges it, and meanwhile drain_slot follows
+  // the read pointer that the pixel side sends. The pixel side sends, before
+  // it acknowledges, a read pointer past every packet that it may still
+  // fetch, so the buffer starts empty there. The acknowledge has one
+  // synchronizer stage more than the read pointer, so the pointer taken in
+  // the last rebase clock is the acknowledged one. The link side does not
+  // run while the flag is set (mhb_lb_wr).
+  logic rebase_ack_sync;
+
+  mhb_sync #(
+    .STAGES      (3),
+    .RESET_VALUE (1'b0)
+  ) u_rebase_ack_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (pkt_rebase_ack),
+    .data_out (rebase_ack_sync)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rebase <= 1'b1;
-    end else if (accept) begin
+    end else if (rebase_ack_sync) begin
       rebase <= 1'b0;
     end
   end
@@ -966,7 +983,7 @@ module mhb_link_rx (
       pkt_wptr_gray    <= '0;
       pkt_write_enable <= 1'b0;
     end else begin
-      drain_slot       <= rebase ? read_pointer + 7'd96 : drain_slot + {6'b000000, pop};
+      drain_slot       <= rebase ? read_pointer : drain_slot + {6'b000000, pop};
       pkt_wptr_gray    <= drain_slot ^ (drain_slot >> 1);
       pkt_write_enable <= issue;
     end

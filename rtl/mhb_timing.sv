@@ -350,21 +350,47 @@ module mhb_timing
   end
 
   // restart pairs
-  // The restart clocks carry the first characters of the applied timing's
-  // last blanking line, control characters with HSYNC inactive and VSYNC
-  // active only where V_BACK is 0. Where the old frame ends in mid-clock,
-  // slots 0 and 1 of the first restart clock still hold its guard band.
-  // Until a configuration is applied every pair is 0.
-  pair_t restart_pair_a;
-  pair_t restart_pair_b;
+  // The restart clocks carry characters 0 to 7 of the applied timing's last
+  // blanking line (0 to 5 after a split), decoded from the applied values
+  // as counting would: HSYNC where it falls, VSYNC where V_BACK is 0, and
+  // the video preamble and guard band of a short line. Where the old frame
+  // ends in mid-clock, slots 0 and 1 of the first restart clock still hold
+  // its guard band. Until a configuration is applied every pair is 0.
+  logic [12:0] restart_position_a;
+  logic [12:0] restart_position_b;
+  logic [12:0] restart_remaining_a;
+  logic [12:0] restart_remaining_b;
+  logic        restart_vsync;
+  pair_t       restart_pair_a;
+  pair_t       restart_pair_b;
 
   always_comb begin
-    restart_pair_b = '0;
-    if (config_valid) begin
-      restart_pair_b.hsync = !hsync_positive;
-      restart_pair_b.vsync = ((v_back == 13'd0) & (v_sync != 13'd0)) ~^ vsync_positive;
+    if (applied_delayed) begin
+      restart_position_a = applied_split ? 13'd2 : 13'd4;
+    end else begin
+      restart_position_a = 13'd0;
     end
-    restart_pair_a = restart_pair_b;
+    restart_position_b  = apply_split ? 13'd0 : restart_position_a + 13'd2;
+    restart_remaining_a = h_total_next - restart_position_a;
+    restart_remaining_b = h_total_next - restart_position_b;
+    restart_vsync       = (v_back == 13'd0) & (v_sync != 13'd0);
+
+    restart_pair_a = encode_pair(1'b0,
+                                 (v_active != 13'd0) & (restart_remaining_a == 13'd2),
+                                 (v_active != 13'd0) & (restart_remaining_a >= 13'd4) & (restart_remaining_a <= 13'd10),
+                                 1'b0, 1'b0, 1'b0,
+                                 ((restart_position_a >= h_sync_start_next) & (restart_position_a < h_sync_end_next)) ~^ hsync_positive,
+                                 restart_vsync ~^ vsync_positive);
+    restart_pair_b = encode_pair(1'b0,
+                                 (v_active != 13'd0) & (restart_remaining_b == 13'd2),
+                                 (v_active != 13'd0) & (restart_remaining_b >= 13'd4) & (restart_remaining_b <= 13'd10),
+                                 1'b0, 1'b0, 1'b0,
+                                 ((restart_position_b >= h_sync_start_next) & (restart_position_b < h_sync_end_next)) ~^ hsync_positive,
+                                 restart_vsync ~^ vsync_positive);
+    if (!config_valid) begin
+      restart_pair_a = '0;
+      restart_pair_b = '0;
+    end
     if (apply_split) begin
       restart_pair_a      = '0;
       restart_pair_a.kind = CHAR_VIDEO_GUARD;
