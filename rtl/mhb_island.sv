@@ -108,18 +108,17 @@ module mhb_island (
   // stored_pointer counts the packets known to be in the buffer. It follows
   // the write pointer only while the link side runs and holds through a
   // stop, so the stored packets are fetched and sent during and after it.
-  // The pointers are taken from the link side in the first running clock
-  // after a pixel reset.
   //
-  // A link reset shows as the rebase flag. Its first clock sets
-  // stored_pointer past every packet that an island may already have
-  // counted (those in the two entries, and the next one when both are
-  // full), and the read pointer sent to the link side goes there at once:
-  // the link side starts its emptied buffer at that slot. No island is
-  // offered from then on. The flush waits 15 clocks, longer than an island
-  // that the timing generator had already counted takes to start, and then
-  // until no island and no fetch is under way; the packets left behind are
-  // dropped by moving all pointers to stored_pointer.
+  // A link reset or a pixel reset shows as the rebase flag. Its first clock
+  // sets stored_pointer past every packet that an island may already have
+  // counted (those in the two entries or on their way there, and the next
+  // one when both are full), and the read pointer sent to the link side
+  // goes there at once: the link side starts its emptied buffer at that
+  // slot. No island is offered from then on, and stored_pointer holds. The
+  // flush waits 15 clocks, longer than an island that the timing generator
+  // had already counted takes to start, and then until no island and no
+  // fetch is under way; the packets left behind are dropped by moving the
+  // fetch and send pointers to stored_pointer.
   //
   // Words are fetched in the order 0, 1, 2, 4, 6, 3, 5, 7: the five words
   // needed by quad 0 come first. A third packet of an island is fetched into
@@ -142,11 +141,9 @@ module mhb_island (
   logic [6:0] stored_pointer;
   logic [6:0] counted_limit;
   logic [6:0] read_pointer;
-  logic       pointers_taken;
   logic       flushing;
   logic [3:0] flush_wait;
   logic       flush_done;
-  logic       take_pointers;
   logic       sequence_idle;
   logic [1:0] entry_claimed;
   logic [1:0] entry_full;
@@ -171,10 +168,10 @@ module mhb_island (
   assign issue          = fetch_begin | fetching;
   assign issue_position = fetching ? fetch_position : 3'd0;
 
-  // packets in the entries, and a third one if both entries are full
+  // packets in the entries or being fetched, and a third one if both
+  // entries are full
   assign counted_limit  = fetch_pointer + {6'd0, fetching | fetch_begin}
                         + {6'd0, (&entry_full) & (stored_pointer != fetch_pointer)};
-  assign take_pointers  = link_running & !pointers_taken;
   assign flush_done     = flushing & (&flush_wait) & sequence_idle & !issue & !issued_valid & !landing_valid;
   assign read_pointer   = flushing ? stored_pointer : send_pointer;
 
@@ -185,17 +182,8 @@ module mhb_island (
       fetch_pointer  <= '0;
       send_pointer   <= '0;
       stored_pointer <= '0;
-      pointers_taken <= 1'b0;
       flushing       <= 1'b0;
       flush_wait     <= '0;
-      entry_claimed  <= '0;
-      entry_full     <= '0;
-    end else if (take_pointers) begin
-      fetching       <= 1'b0;
-      fetch_pointer  <= pointer_seen;
-      send_pointer   <= pointer_seen;
-      stored_pointer <= pointer_seen;
-      pointers_taken <= 1'b1;
       entry_claimed  <= '0;
       entry_full     <= '0;
     end else if (flush_done) begin
@@ -207,7 +195,6 @@ module mhb_island (
     end else begin
       if (rebase_seen && !rebase_handled && !flushing) begin
         stored_pointer <= counted_limit;
-        pointers_taken <= 1'b1;
         flushing       <= 1'b1;
         flush_wait     <= '0;
       end else if (link_running && !flushing) begin

@@ -921,11 +921,12 @@ module mhb_link_rx (
   // drain_slot counts the packets sent to the SRAM, the one being written included
   assign fill       = drain_slot - read_pointer;
   assign sram_space = !fill[6];
-  assign issue      = accept && (stage_count != '0) && ((word_index != '0) || sram_space);
+  assign issue      = pix_running && (stage_count != '0) && ((word_index != '0) || sram_space);
   assign pop        = issue && (word_index == 3'd7);
 
-  // The staging FIFO keeps its packets, and a half-written one its word
-  // index, through a stop of the link side. Only a pixel reset empties it.
+  // The staging FIFO keeps draining through a stop of the link side, so
+  // that its packets are neither lost nor left to block new ones when the
+  // link side runs again. Only a pixel reset empties it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_count <= '0;
@@ -945,14 +946,14 @@ module mhb_link_rx (
     end
   end
 
-  // A link reset empties the buffer. The rebase flag holds from the reset
-  // until the pixel side acknowledges it, and meanwhile drain_slot follows
-  // the read pointer that the pixel side sends. The pixel side sends, before
-  // it acknowledges, a read pointer past every packet that it may still
-  // fetch, so the buffer starts empty there. The acknowledge has one
-  // synchronizer stage more than the read pointer, so the pointer taken in
-  // the last rebase clock is the acknowledged one. The link side does not
-  // run while the flag is set (mhb_lb_wr).
+  // A link reset or a pixel reset empties the buffer. The rebase flag is set
+  // from either until the pixel side acknowledges it, and meanwhile
+  // drain_slot follows the read pointer that the pixel side sends. The pixel
+  // side sends, before it acknowledges, a read pointer past every packet
+  // that it may still fetch, so the buffer starts empty there. The
+  // acknowledge has one synchronizer stage more than the read pointer, so
+  // the pointer taken in the last rebase clock is the acknowledged one. The
+  // link side does not run while the flag is set (mhb_lb_wr).
   logic rebase_ack_sync;
 
   mhb_sync #(
@@ -967,6 +968,8 @@ module mhb_link_rx (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      rebase <= 1'b1;
+    end else if (!pix_running) begin
       rebase <= 1'b1;
     end else if (rebase_ack_sync) begin
       rebase <= 1'b0;

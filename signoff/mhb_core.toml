@@ -140,7 +140,7 @@ from     = ["*"]
 to       = ["*sync_stage[0]*"]
 stages   = 2
 gated_by = ["u_link_reset_sync.sync_stage*", "u_pix_reset_sync.sync_stage*"]
-reason   = "Gray-coded read pointers, configuration request and acknowledge, the link and pixel states and the packet buffer's link-reset flag, each through a two-flop mhb_sync; a synchronizer may also be cleared by the other domain's reset, such as the configuration request by a link reset"
+reason   = "Gray-coded read pointers, configuration request and acknowledge, the link and pixel states and the packet buffer's link-reset flag, each through a two-flop mhb_sync, and that flag's acknowledge through a three-flop one; a synchronizer may also be cleared by the other domain's reset, such as the configuration request by a link reset"
 
 # Held data
 [[crossing]]
