@@ -196,16 +196,19 @@ H0    Type                              Payload
 A packet is dropped whole when its header CRC is wrong, its type is not
 listed, or (for a data-island packet) its payload is not exactly 31 data
 characters. A character error, or a K code other than SKP, inside a packet
-ends it, and so does a clock in which the deskew unit is not locked. Pixels
-already taken from a video packet stay; a data-island packet that ends so is
-dropped whole. A data-island packet whose header arrives while the link side
-is stopped (section 4.1), with the deskew unit locked again and the pixel side
-yet to acknowledge, is dropped whole when it ends after the link side runs
-again. This happens after a lane alignment loss, since the stop takes up to
-about 25 link clocks at a pixel clock of 18.5625 MHz and the next AM pair is
-at least 51 link clocks away. An SOP inside a packet ends the packet as a character error
-would and starts a new one. A video packet with LS or FS and no payload still
-starts a line.
+ends it, and so does a clock in which the deskew unit is not locked. A packet
+that ends at the lanes less than 5 link clocks before the word in which a lane
+loses alignment is dropped as well, or less than 27 where its EOP is on the
+lane that leads by the largest tolerated skew. Pixels already taken from a
+video packet stay; a data-island packet that ends so is dropped whole. A
+data-island packet whose header arrives while the link side is stopped
+(section 4.1), with the deskew unit locked again and the pixel side yet to
+acknowledge, is dropped whole when it ends after the link side runs again.
+This happens after a lane alignment loss, since the stop takes up to about 25
+link clocks at a pixel clock of 18.5625 MHz and the next AM pair is at least
+51 link clocks away. An SOP inside a packet ends the packet as a character
+error would and starts a new one. A video packet with LS or FS and no payload
+still starts a line.
 
 2.5 Video
 ---------
@@ -342,12 +345,17 @@ has acknowledged the last time the link stopped. The running state goes to the
 pixel side through a two-stage synchronizer and comes back through another.
 After a link reset, or whenever lock is lost, the link side stops and stays
 stopped until the pixel side has been seen to record the stop (or the pixel
-domain is in reset). A link reset of any length is therefore always seen by
-the pixel side, at any pixel clock.
+domain is in reset). After a link reset or a pixel reset it also waits for
+the pixel side's acknowledge of the reset (section 5.3). The pixel side gives
+it five pixel clocks after a link reset is asserted or after the pixel domain
+leaves reset, whichever is later, and it reaches the link side through a
+three-stage synchronizer. A link reset of any length is therefore always seen
+by the pixel side, at any pixel clock.
 
-While the link side is stopped, nothing is written to the line buffer or the
-packet buffer, and the pixel side neither reads the write pointers nor takes
-line or frame markers.
+While the link side is stopped, nothing is written to the line buffer, only
+the packets already in the staging FIFO are written to the packet buffer, and
+the pixel side neither reads the write pointers nor takes line or frame
+markers.
 
 4.2 Line buffer
 ---------------
@@ -395,11 +403,11 @@ side sends its transfer register again, if a commit has been made since the
 last link reset. If a transfer was open when the pixel domain was reset, the
 pixel side takes it on leaving reset and then takes the resent copy as well,
 so the same configuration is applied twice and the output resynchronizes
-twice. A commit waiting behind that transfer follows after both. Whether a
-commit that lands before the resend starts is resent in place of the older
-copy or sent after it is free. Either way, the newest commit is applied last.
-Until a configuration is applied, the TMDS outputs send the control character
-of {C1, C0} = 00 on all channels.
+twice. A commit waiting behind that transfer, or one that lands before the
+resend starts, is sent in place of the resent copy or after it, which is free;
+either way the newest commit is applied last. Until a configuration is
+applied, the TMDS outputs send the control character of {C1, C0} = 00 on all
+channels.
 
 The handshake relies on the pixel clock never being faster than 74.25 MHz.
 
@@ -449,9 +457,11 @@ after the first repeat the held word. Two toggles are always at least 64 pixel
 clocks apart. Where lines are shorter than 64 pixel clocks, a line's toggle
 waits until 64 clocks after the previous one, so not every line has its own. A
 toggle that the 64-clock rule delays carries the newest word computed by then.
-While unlocked, the word and the integral are held and nothing is sent. After
-a pixel reset, the announcement of the default word goes first, and the word
-of a configuration applied meanwhile follows 64 pixel clocks later.
+A toggle that announces a configuration and that the rule delays carries the
+PLL_NOMINAL of the configuration applied by then. While unlocked, the word and
+the integral are held and nothing is sent. After a pixel reset, the
+announcement of the default word goes first, and the word of a configuration
+applied meanwhile follows 64 pixel clocks later.
 
 4.6 Resets
 ----------
@@ -532,7 +542,12 @@ stored.
 The packet buffer holds 64 packets and its staging FIFO four more, so 68
 packets can wait. A data-island packet that arrives while both are full is
 dropped. Packets that arrive while CONTROL bit 0 is clear are stored and sent
-once it is set. An empty buffer gives an island-free line.
+once it is set. Stored packets are kept while the link side is stopped. After
+a link reset, an island already under way when the pixel side sees the reset
+(two pixel clocks after it is asserted) may finish its packets, and no other
+packet received before the reset is sent. A packet received after the link
+side runs again is stored as at any other time. An empty buffer gives an
+island-free line.
 
 5.4 PLL word
 ------------

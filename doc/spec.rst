@@ -198,7 +198,9 @@ pix        link       line-buffer and packet read pointers          Gray, two st
 link       pix        line and frame markers                        toggle, three stages; held 11-bit
                                                                     address qualified by it
 link       pix        link running state                            two stages
-link       pix        packet buffer emptied by a link reset         two stages
+link       pix        packet buffer emptied by a link or pixel      two stages
+                      reset
+pix        link       acknowledge of that reset                     three stages
 pix        link       echo of the link running state                two stages, reset value 1
 pix        link       pixel domain out of reset                     two stages
 link       pix        configuration request                         two stages (four-phase handshake)
@@ -222,23 +224,37 @@ never reaches the pixel side before the stop. The island builder receives the
 running state through a register of the line-buffer reader, so it takes the
 packet write pointer through one more register as well.
 
-A stop without a reset leaves both packet pointers where they are. The island
-builder holds the last write pointer that it saw while the link side ran, and
-keeps fetching and sending the packets below it during and after the stop.
-After a link reset, and until the link side first runs again, the link side
-sets its rebase flag and holds its packet write pointer 96 slots ahead of the
-read pointer that it receives. The island builder takes the synchronized flag
-as a link reset while the link side is stopped. No fill of the 64 slots gives
-the distance of 96, so once the link side runs the pointer shows a reset whose
-flag arrived too late. The island builder sends the packets that an island
-may already have counted (those in its two entries, and the next one when both are full),
-drops the rest, and then takes the write pointer as its fetch and read
-pointer. The link side counts the buffer as full until then, so nothing is
-written into the slots of the packets still being sent. After a pixel reset
-the island builder takes the write pointer in the first clock in which the
-link side runs. These two moves are the only ones in which the packet read
-pointer changes by more than one step. In both, the slot that the link side
-writes next holds no packet still to be sent, whichever value it receives.
+A stop without a reset leaves both packet pointers where they are. The
+staging FIFO keeps draining into the buffer, one step of the write pointer
+per packet, so that its packets neither wait for the link side to run again
+nor fill it when the link side does. Only a pixel reset or a link reset
+empties it. The island builder holds the last write pointer that it saw
+while the link side ran, keeps fetching and sending the packets below it
+during the stop, and takes the new write pointer once the link side runs.
+
+A link reset or a pixel reset sets the link side's rebase flag, which holds
+until the pixel side acknowledges it. Meanwhile the link side sets its packet
+write pointer to the read pointer that it receives, and does not run. In the
+first clock that sees the flag, the island builder moves its stored pointer
+past every packet that an island may already have counted (those in its two
+entries or on their way there, and the next one when both are full) and sends
+that as its read pointer, so the link side's emptied buffer starts there. It
+offers no island from then on, and the stored pointer holds. An island that
+the timing generator counted before takes at most six clocks to start, so
+after 15 clocks, and once no island and no fetch is under way, the island
+builder moves its fetch and send pointers to the stored pointer, which drops
+every packet left from before the reset. After a pixel reset all three
+pointers are 0, and the buffer starts at slot 0. The acknowledge follows the
+flag three clocks late, one clock after the read pointer, and the link side
+synchronizes it in three stages, one more than the read pointer, so the
+pointer that it takes in its last rebase clock is the one sent. The link side
+then starts at that slot with the buffer empty, and a later packet is written
+as soon as the link side runs. A second link reset soon after the first can
+meet an acknowledge left over from it, but the flush outlasts that
+acknowledge's round trip, so the read pointer is still the one sent and the
+start slot is the same. The reset handling is the only move in which the
+packet read pointer changes by more than one step, and the link side writes
+nothing until it has taken the new pointer.
 
 8 Timing budgets
 ================
