@@ -19,6 +19,8 @@ foreach name [lsort -dictionary [lmap inst [$block getInsts] { $inst getName }]]
   if {![string match "clkbuf_leaf_*_$clock" $name]} continue
   set inst [$block findInst $name]
   if {[[$inst getMaster] getWidth] < [$delay getWidth]} continue
+  # An inverting leaf has no pin X and cannot take the delay cell's place.
+  if {[$inst findITerm X] eq "NULL"} continue
   set loads 0
   set sinks_only 1
   foreach iterm [[[$inst findITerm X] getNet] getITerms] {
