@@ -49,6 +49,11 @@ export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/floorplan_compact.tcl
 # Placement
 # ----------------------------------------------------------------------------
 
+# The spare modules aim 40 um inside their distance, not 20: in the column's
+# outline the clock tree stage moved a line-buffer address register 28 um
+# away from its module (210.2 um on L21).
+export SPARE_SPREAD           = 40
+
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
