@@ -387,7 +387,8 @@ power-breakdown:
 # shadow register or a freed input to fail.
 FORMAL_DIR := $(BUILD)/formal
 FORMAL_JOBS := m10_func:PASS m10_test:FAIL m103_shadow:PASS m103_broken_bmc:FAIL \
-               m17_func:PASS m17_free:FAIL m99_video:PASS m99_broken_bmc:FAIL m99_port_bmc:FAIL
+               m17_func:PASS m17_free:FAIL m99_video:PASS m99_broken_bmc:FAIL m99_port_bmc:FAIL \
+               m27_func:PASS m27_free_bmc:FAIL
 
 .PHONY: proofs
 proofs:
