@@ -9,12 +9,12 @@ The plan was reviewed before design work by reading and arithmetic only,
 against the requirements, in reads that each looked for one kind of failure:
 ordinary operation; limits, errors and mode changes; and budgets. A second
 read of the plan later added the cases in section 3, and the plans of the
-release 1.3 change and of the two derivatives were read in the same way
-(sections 4 to 6). Each row gives the
-failing case, its severity and the fix taken into the specification, then
-the bench run, assertion or layout check that covers it and that item's
-result in the last whole sign-off run. Bench runs are named by their plusargs
-(test=NAME) and are described in the testbench's README.
+release 1.3 change, of the two derivatives and of release 1.7's change were
+read in the same way (sections 4 to 7). Each row gives the failing case, its
+severity and the fix taken into the specification, then the bench run,
+assertion or layout check that covers it and that item's result in the last
+whole sign-off run. Bench runs are named by their plusargs (test=NAME) and are
+described in the testbench's README.
 
 2 Findings of the first review
 ==============================
@@ -243,7 +243,49 @@ pair of a requested even word from the holding register rewrites that word
 with its own data, which the hold run shows 24 times, and no write changes a
 requested word.
 
-7 Results in the sign-off runs
+7 Cases of the release 1.7 change
+=================================
+
+The plan of release 1.7's change (block specification, section 7, and the
+interface specification, sections 2.4, 4.1 and 5.3) was read for cases that
+could fail before it was laid out: the staging FIFO kept and drained through
+a stop, one acknowledged rebase of the packet buffer after a link or pixel
+reset, and restart characters decoded from the applied timing. The read
+found cases F5 and F6 in the plan as first written, and the RTL follows the
+fixes given. Cases F1 to F4 arose from wording that the plan has since made
+exact. Cases F7 and F8 lie outside the change and stay open. The table gives
+each case, what covers it and its result in SO23, the whole sign-off run on
+layout L19.
+
+====  ====================================================  ========  ====================================================  ==============================  ===========
+No.   Failing case                                          Severity  Fix or outcome                                        Covered by                      Result
+====  ====================================================  ========  ====================================================  ==============================  ===========
+F1    at 5.5 MHz the island builder takes a write pointer   high      the stored pointer holds from the rebase until the    test=islands, link resets at    pass
+      past the rebase slot before the flush ends, and the             flush ends, and follows the write pointer only        74.25 and 25 MHz, islands on
+      first packet after the relock is never sent                     after it                                              and off
+F2    the clock that first sees the rebase flag still       high      the rebase handling takes precedence, and no          test=islands, test=pixel_reset  pass
+      sees the link side running and takes an old write               separate pointer take is left after a pixel reset
+      pointer
+F3    a second link reset meets the first one's             high      the flush (at least 16 clocks) outlasts the           no run; derived in the block    not covered
+      acknowledge, and a second rebase recomputes the                 acknowledge's round trip, and a rebase seen during    specification, section 7
+      read pointer that the link side never takes                     a flush leaves the read pointer as it is
+F4    the third packet of a counted island is exposed       medium    a fetch under way counts as an entry                  test=islands (an island of      pass
+      while its entry is being refilled                                                                                     three at the reset)
+F5    packets staged at a stop fill the staging FIFO        medium    the staging FIFO drains through a stop, one pointer   test=islands, 68 packets over   pass
+      against a burst after the link side runs again                  step per packet                                       a stop; no burst right after
+                                                                                                                            the stop is sent
+F6    after a pixel reset the link side counts the buffer   medium    a pixel reset sets the rebase flag too, and the       test=pixel_reset; the count     pass
+      as full against a read pointer of 0 until the                   buffer starts at the acknowledged read pointer        itself is not looked at
+      island builder takes the write pointer
+F7    a frame-end apply ends the old frame's last line      low       not changed: the guard band comes from the old        none                            open
+      with a video preamble and guard band and no video               timing, whose next line would be active
+      after them
+F8    the register table allows lines shorter than 14       low       not changed: the video preamble and guard band must   none                            open
+      characters and frames with no blanking line, which              lie in the back porch (section 5.1); no minimum is
+      the restart clocks cannot carry                                 stated
+====  ====================================================  ========  ====================================================  ==============================  ===========
+
+8 Results in the sign-off runs
 ==============================
 
 SO18 ran the whole sign-off on layout L15, release 1.2's level, and passed
