@@ -254,7 +254,7 @@ reset, and restart characters decoded from the applied timing. The read
 found cases F5 and F6 in the plan as first written, and the RTL follows the
 fixes given. Cases F1 to F4 arose from wording that the plan has since made
 exact. Cases F7 and F8 lie outside the change and stay open. The table gives
-each case, what covers it and its result in SO23, the whole sign-off run on
+each case, what covers it and its result in SO27, the whole sign-off run on
 layout L19.
 
 ====  ====================================================  ========  ====================================================  ==============================  ===========
@@ -288,8 +288,8 @@ F8    the register table allows lines shorter than 14       low       not change
 8 Results in the sign-off runs
 ==============================
 
-SO18 ran the whole sign-off on layout L15, release 1.2's level, and passed
-all 31 checks. A bench run passed in SO18 when it passed on the RTL (the
+SO27 ran the whole sign-off on layout L19, release 1.2's level, and passed
+all 31 checks. A bench run passed in SO27 when it passed on the RTL (the
 sign-off bench check) and on both the synthesized and the routed netlist,
 each from four start states (the gate-level check). The assertion in
 mhb_link_rx, that at most four pixels complete in one link clock, is
@@ -297,19 +297,16 @@ evaluated in every bench run on the RTL, and a failing assertion stops the
 run. The workload measured 1,000 line-buffer words in 1,000 link clocks
 against the required 1,000.
 
-The layout checks of R9 and R10 ran on L15. The project's rule check on the
-routed DEF missed none of its four rules, with all 764 Metal1 rails reaching
-TopMetal1 and all 1,332 reserved Metal5 tracks empty, and the metal fill
-leaves Metal5 untouched. SO18's grid check found every supply shape
-connected, and its LVS found no open and no short. The floorplan check on
-L15's placed DEF found both bypass stages fenced into the 250 um ends of the
-corridor. In SO18 the bypass ports met their budgets at every corner, and
-the worst of them is byp_out_valid with 1.967 ns of output setup slack at
-the slow corner.
+The project's rule check on L19's routed DEF missed none of its four rules,
+with all 764 Metal1 rails reaching TopMetal1 and all 1,332 reserved Metal5
+tracks empty. SO27's grid check found every supply shape connected, and its
+LVS found no open and no short.
 
 R11 is covered by no check. The first synthesis record in runs/ gives the
 recalibrated estimates and the planned size corrected to 29,000 logic cells,
-and SO18 counted 29,465 logic cells.
+and SO27 counted 29,406 logic cells.
 
-SO19 on L16 and SO20 on L17 passed all 31 checks. SO22 on L18 passed 30,
-and its mutants check stays open with 28 of 30 mutants caught (case P8).
+SO24 on L20 and SO28 on L21 passed 30 checks each and missed the mutant bar
+of release 1.3 with 28 of 30 (survivors 17 and 27, both equivalent). SO26 on
+L22 passed 29, missed the power goal, and its mutants check stays open with
+28 of 30 caught (case P8).

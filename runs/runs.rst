@@ -99,6 +99,18 @@ L18       adb06b7  GDS, derivative  0.870 / 2.257 / 1.968  0    0.109   0       
 SO22      adb06b7  record on L18    see record                                                       release_1_6.rst
 R9        f6fa4e7  release 1.6      stopped                                                          release_1_6.rst
 R10       463eb4b  release 1.6      see record                                                       release_1_6.rst
+P1        62a1f0e  scratch sweep    see record                                                       release_1_7.rst
+L19       f33d288  GDS              1.732 / 1.837 / 2.203  0    0.106   0         0     935,006    release_1_7.rst
+L20       f33d288  GDS, rel. 1.3    1.525 / 1.691 / 1.681  0    0.061   0         0     942,626    release_1_7.rst
+L21a      f33d288  GDS, derivative  -                      -    -       -         -     -          release_1_7.rst
+L22       f33d288  GDS, derivative  0.847 / 2.240 / 2.222  0    0.116   0         0     1,181,250  release_1_7.rst
+SO23      f33d288  record on L19    see record                                                       release_1_7.rst
+SO24      f33d288  record on L20    see record                                                       release_1_7.rst
+SO25      f33d288  on L21a          stopped at spare check                                           release_1_7.rst
+SO26      f33d288  record on L22    see record                                                       release_1_7.rst
+L21       e0fe047  GDS, derivative  1.664 / 2.251 / 1.266  0    0.030   0         0     924,295    release_1_7.rst
+SO27      e0fe047  record on L19    see record                                                       release_1_7.rst
+SO28      e0fe047  record on L21    see record                                                       release_1_7.rst
 ========  =======  ===============  =====================  ===  ======  ========  ====  =========  =========================
 
 S1 and S2 ran on the link layer while it was still being written (the working
@@ -197,5 +209,19 @@ its whole sign-off run with --record, SIGNOFF OPEN on the mutants check
 alone. R9 was a release run on f6fa4e7, stopped when L18b's missing decap
 cells were found, and R10 the release run of release 1.6 at 463eb4b; the
 README quotes SO18 to SO20 and SO22, which R10 rebuilt byte for byte.
+P1 to SO28 are the layouts and runs after release 1.6 (runs/release_1_7.rst),
+with three more RTL faults mended in every level. P1 was a scratch sweep of
+the drop bound before a lane's alignment loss, outside the repository. L19,
+L20, L21a and L22 were laid out at f33d288 and SO23 to SO26 were their
+whole sign-off runs with --record (make signoff). SO23 failed only because
+a planted fault's build stopped on an inverting clock leaf, SO24 on the
+mutant bar alone, SO25 stopped at the spare check before the sign-off
+command ran, since a register of L21a ended 210.2 um from its module, and
+SO26 failed on the power goal with its mutant bar open. L21 is the compact
+derivative laid out again with the spare modules aimed 40 um inside their
+distance, and SO27 (L19 again) and SO28 (L21) are the whole runs with
+--record at e0fe047: SO27 ended SIGNOFF PASS and SO28 failed on the mutant
+bar alone. L21a's database was rebuilt since, so its figures are given as
+-. The README quotes SO24 and SO26 to SO28.
 Synthesis areas are the netlist's logic cells; layout areas are the
 placed standard cells after the tree and repair, fill aside.
