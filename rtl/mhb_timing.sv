@@ -234,19 +234,23 @@ module mhb_timing
   // Offsets are counted from the island preamble, which starts on an even
   // character like every other window (ISLAND_POS bit 0 is not used). The
   // packet count is taken one clock before the clock that holds the
-  // preamble start.
+  // preamble start. Where that clock is the first of a line, the count is
+  // taken in the wrap clock from the next line's offset.
   logic [1:0]  island_packets;
   logic [13:0] offset_a;
   logic [13:0] offset_b;
+  logic [13:0] offset_wrap;
   logic [6:0]  island_end;
   logic        island_on;
   logic        count_point;
 
   assign offset_a    = h_count - {1'b0, island_preamble};
   assign offset_b    = offset_a + 14'd2;
+  assign offset_wrap = {11'd0, 3'd4 - remaining[2:0]} - {1'b0, island_preamble};
   assign island_end  = {island_packets, 5'd0} + 7'd10;
   assign island_on   = island_packets != 2'd0;
-  assign count_point = !before_line & ((offset_a == 14'h3FFC) | (offset_a == 14'h3FFA));
+  assign count_point = (offset_a == 14'h3FFC) | (offset_a == 14'h3FFA) |
+                       (line_wrap & ((offset_wrap == 14'h0000) | (offset_wrap == 14'h3FFE)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
