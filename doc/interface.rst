@@ -537,7 +537,8 @@ Channel 0 carries HSYNC and VSYNC in TERC4 bits 0 and 1 throughout. An island
 under way when a configuration is applied or a frame marker restarts the
 output timing (section 4.4) is cut, its unfinished packet is sent whole later,
 and the first island after such a restart may hold fewer packets than are
-stored.
+stored. The first line of an applied timing may carry no island where
+H_ACTIVE + ISLAND_POS is less than 12.
 
 The packet buffer holds 64 packets and its staging FIFO four more, so 68
 packets can wait. A data-island packet that arrives while both are full is
