@@ -111,6 +111,24 @@ SO26      f33d288  record on L22    see record                                  
 L21       e0fe047  GDS, derivative  1.664 / 2.251 / 1.266  0    0.030   0         0     924,295    release_1_7.rst
 SO27      e0fe047  record on L19    see record                                                       release_1_7.rst
 SO28      e0fe047  record on L21    see record                                                       release_1_7.rst
+L23       37990e2  GDS              1.262 / 2.853 / 2.194  0    0.121   0         0     922,615      island_count.rst
+L24       37990e2  GDS              1.208 / 2.443 / 1.712  0    0.060   0         0     935,955      island_count.rst
+L25       37990e2  GDS, derivative  1.030 / 1.714 / 1.367  0    0.041   0         0     929,695      island_count.rst
+L26       37990e2  GDS, derivative  0.752 / 2.711 / 2.029  0    0.093   0         0     1,174,720    island_count.rst
+L26a      37990e2  ECO, stopped     -                      -    -       -         -     -            island_count.rst
+L26b      37990e2  GDS, derivative  -                      -    -       -         -     -            island_count.rst
+L26c      37990e2  GDS, derivative  -                      -    -       -         -     -            island_count.rst
+L26d      37990e2  GDS, derivative  -                      -    -       -         -     -            island_count.rst
+L26e      37990e2  GDS, derivative  -                      -    -       -         -     -            island_count.rst
+L26f      37990e2  GDS, derivative  -                      -    -       -         -     -            island_count.rst
+L26g      37990e2  GDS, derivative  0.738 / 2.878 / 2.103  0    0.071   0         0     1,181,910    island_count.rst
+L26h      37990e2  GDS, derivative  0.712 / 2.658 / 1.990  0    0.075   0         0     1,175,390    island_count.rst
+L26i      37990e2  report, stopped  -                      -    -       -         -     -            island_count.rst
+L18r      adb06b7  GDS, derivative  0.870 / 2.257 / 1.968  0    0.109   0         0     1,173,790    island_count.rst
+SO29      dc340f7  record on L23    see record                                                       island_count.rst
+SO30      dc340f7  record on L24    see record                                                       island_count.rst
+SO31      dc340f7  record on L25    see record                                                       island_count.rst
+SO32      c368692  record on L26    see record                                                       island_count.rst
 ========  =======  ===============  =====================  ===  ======  ========  ====  =========  =========================
 
 S1 and S2 ran on the link layer while it was still being written (the working
@@ -223,5 +241,15 @@ distance, and SO27 (L19 again) and SO28 (L21) are the whole runs with
 --record at e0fe047: SO27 ended SIGNOFF PASS and SO28 failed on the mutant
 bar alone. L21a's database was rebuilt since, so its figures are given as
 -. The README quotes SO24 and SO26 to SO28.
+L23 to SO32 are the layouts and runs with the island count mended in every
+level (runs/island_count.rst). L23 to L26 were laid out at 37990e2, and
+SO29 to SO31 (make signoff-base, signoff-eco and signoff-compact with
+--record, at dc340f7) and SO32 (make signoff-sp with --record, at c368692)
+are their whole sign-off runs. L26a to L26i were trials of the single-port
+derivative's clock tree and repair settings on the same RTL, each in a
+folder of its own; the databases of L26a to L26f and L26i were overwritten
+by the next trial, so their figures are given as -, and their tree sizes
+and power are in the record. L18r is L18 laid out again at adb06b7, with
+L18's figures exactly.
 Synthesis areas are the netlist's logic cells; layout areas are the
 placed standard cells after the tree and repair, fill aside.
