@@ -106,7 +106,7 @@ L21a      f33d288  GDS, derivative  -                      -    -       -       
 L22       f33d288  GDS, derivative  0.847 / 2.240 / 2.222  0    0.116   0         0     1,181,250  release_1_7.rst
 SO23      f33d288  record on L19    see record                                                       release_1_7.rst
 SO24      f33d288  record on L20    see record                                                       release_1_7.rst
-SO25      f33d288  on L21a          stopped at spare check                                           release_1_7.rst
+SO25      f33d288  on L21a          stopped: spare check                                             release_1_7.rst
 SO26      f33d288  record on L22    see record                                                       release_1_7.rst
 L21       e0fe047  GDS, derivative  1.664 / 2.251 / 1.266  0    0.030   0         0     924,295    release_1_7.rst
 SO27      e0fe047  record on L19    see record                                                       release_1_7.rst
