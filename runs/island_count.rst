@@ -39,9 +39,9 @@ one before a preamble at character 4.
 The case joins the islands run: lines of 418 characters (phases 0 and 2 in
 turn, ISLAND_MAX 3, two bursts of five packets) and of 408 with ACQ_LAG 110
 (every line at phase 2, ISLAND_MAX 1 and 2, eight packets each), with the
-packets at six in 64 link clocks. The lines below are what it printed on
-the RTL of c83ee64, in release 1.2's testbench; release 1.3's and the
-single-port derivative's printed the same eight errors and 16 more of
+packets at six in 64 link clocks. On the RTL of c83ee64 it printed eight
+errors in release 1.2's testbench, four of which are below; release 1.3's
+and the single-port derivative's printed the same eight and 16 more of
 packets never received in their own last islands case, since the packets
 that the old RTL never sent stayed in the buffer.
 
